@@ -29,23 +29,30 @@ set_load 5 [all_outputs]
 
 # Spine interface
 # The spine's E1 registers launch the key and write command, and the spine's
-# result stage captures the E8 outputs. Its wiring to the bank edge is given
-# 40% of the period each way until the placed top sets the figure.
+# result stage captures the E8 outputs. The budgets come from the routed top
+# (flat timing run flat-1). After the bank pins, the spine's best-of-four
+# compare takes 378 to 394 ps and its wiring to the centre about 100 ps more,
+# so outputs get 560 ps. The key and the write command run from the south end
+# to the far banks' pins, about 300 um, which takes 350 to 400 ps once
+# buffered, so inputs get 520 ps. The bank keeps 295 ps from an input pin to
+# its input register and 255 ps from its result register to an output pin,
+# as both registers stand at the spine edge.
 set spine_inputs [get_ports {rst_n in_key_valid in_key[*] in_wr_valid in_wr_target[*] in_wr_row[*] in_wr_data[*]}]
 set spine_outputs [get_ports {out_valid out_hit out_index[*] out_priority[*] out_action[*]}]
-set spine_budget 336
+set input_budget 520
+set output_budget 560
 set spine_clock [at_mean_arrival clk_core]
-set_input_delay {*}$spine_clock -max $spine_budget $spine_inputs
+set_input_delay {*}$spine_clock -max $input_budget $spine_inputs
 set_input_delay {*}$spine_clock -min 0 $spine_inputs
-set_output_delay {*}$spine_clock -max $spine_budget $spine_outputs
+set_output_delay {*}$spine_clock -max $output_budget $spine_outputs
 set_output_delay {*}$spine_clock -min 0 $spine_outputs
 
 # Test interface
 # The chain ports are wired to neighbouring partitions and the spine like the
-# functional ports, so they get the same budget.
+# functional ports, so they get the same budgets.
 set test_inputs [get_ports {scan_in[*]}]
 set test_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$spine_clock -max $spine_budget $test_inputs
+set_input_delay {*}$spine_clock -max $input_budget $test_inputs
 set_input_delay {*}$spine_clock -min 0 $test_inputs
-set_output_delay {*}$spine_clock -max $spine_budget $test_outputs
+set_output_delay {*}$spine_clock -max $output_budget $test_outputs
 set_output_delay {*}$spine_clock -min 0 $test_outputs

@@ -450,9 +450,10 @@ foreach bank $banks {
 # mean clock arrival. An output's figure is the bank's mean arrival plus one
 # clk_core period, less the setup uncertainty and less the required time at
 # the port buffer's output. That is the time from the pin into the capturing
-# register, setup included. The bank's SDC allows 336 ps for each, and gives
-# no budget to clk_core or to scan_en, which is constant in this mode.
-set budget 336.0
+# register, setup included. The bank's SDC allows 520 ps for an input and
+# 560 ps for an output, and gives no budget to clk_core or to scan_en, which
+# is constant in this mode.
+set budgets {input 520.0 output 560.0}
 set period [get_property [get_clocks clk_core] period]
 set setup_uncertainty 25.0
 sta::find_requireds
@@ -519,6 +520,7 @@ foreach bank $banks {
     if {$worst eq ""} {
       report port_$label/$bank 0 "no timed $label pin"
     } else {
+      set budget [dict get $budgets $label]
       report port_$label/$bank [expr {[lindex $worst 0] <= $budget}] \
         [format "%.1f ps at %s, mean arrival %.1f ps, budget %.0f ps" [lindex $worst 0] [lindex $worst 1] $mean $budget]
     }

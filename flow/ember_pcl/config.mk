@@ -108,10 +108,11 @@ export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 
 # Global and detailed routing
-# The repair after global routing is skipped, as the tree's hook left hold
-# to the sign-off report in this pass.
+# The repair after global routing times each net from its route and repairs
+# setup and hold. The tree's hook repairs setup only, on placement wires,
+# which left the key nets to the far banks with 800 ps slews (top-signoff-1).
 export MIN_CLK_ROUTING_LAYER   = M5
-export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_INCREMENTAL_REPAIR = 0
 export SKIP_REPORT_METRICS   = 1
 
 # Detailed routing

@@ -77,7 +77,7 @@ TOP_VIEW_SETTINGS      = echo $(TOP_BANK_DB) $(TOP_BANK_SPEF) $(TOP_BANK_TREE)
 $(eval $(call flow_stage,$(TOP_STAMPS),bank_views,\
   for corner in ss tt ff; do \
     VIEW_DESIGN=pcl_bank VIEW_DB=$(TOP_BANK_DB) VIEW_SPEF=$(TOP_BANK_SPEF) VIEW_TREE=$(TOP_BANK_TREE) \
-    VIEW_SDC=constraints/pcl_bank_func.sdc VIEW_CORNER=$$$$corner VIEW_DIR=$(TOP_BANK_VIEWS) \
+    VIEW_SDC=constraints/pcl_bank_func.sdc VIEW_CORNER=$$$$corner VIEW_DIR=$(TOP_BANK_VIEWS) VIEW_PIN_SEGMENT=10.8 \
     DONT_USE_CELLS='$(TOP_DONT_USE)' \
     openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/block_views.tcl \
       > $(TOP_BANK_VIEWS).$$$$corner.log 2>&1 || { tail -20 $(TOP_BANK_VIEWS).$$$$corner.log; exit 1; }; \

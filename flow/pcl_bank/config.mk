@@ -85,10 +85,10 @@ export PRE_CTS_TCL            = flow/scripts/bank_cts_setup.tcl
 export POST_CTS_TCL           = flow/scripts/bank_cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_FLOW_SDC          = constraints/pcl_bank_flow.sdc
-# A BUFx24 root, BUFx16f and BUFx12 branches and leaves of up to 24 sinks
-# within 60 um bring the flops' mean arrival at SS from 386 to 356 ps, which
-# leaves the top room to reach the bank's clock pin.
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_size 24 -sink_clustering_max_diameter 60 -distance_between_buffers 60
+# A BUFx24 root, BUFx16f and BUFx12 branches and leaves of up to 16 sinks
+# within 40 um. Leaves of 24 sinks within 60 um gave clock pin slews up to
+# 272 ps at TT against 60 ps (bank-signoff-2).
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -root_buf BUFx24_ASAP7_75t_L -buf_list {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L} -sink_clustering_size 16 -sink_clustering_max_diameter 40 -distance_between_buffers 60
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 
@@ -98,19 +98,18 @@ export HOLD_SLACK_MARGIN      = 10
 # the detailed router to resolve.
 export PRE_GLOBAL_ROUTE_TCL  = flow/scripts/bank_fastroute.tcl
 export GLOBAL_ROUTE_ARGS     = -congestion_iterations 20 -allow_congestion -verbose
-# The repair after global routing estimates each of 21,000 nets from its
-# route, about 20 minutes in all. Timing is repaired after the tree and
-# judged on the extracted layout instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# The repair after global routing times each net from its route, about 20
+# minutes. Without it, repair after the tree alone left hold at -48 ps at SS
+# and -34 ps at FF on the extracted layout (bank-signoff-2).
+export SKIP_INCREMENTAL_REPAIR = 0
 export MIN_CLK_ROUTING_LAYER = M4
 export SKIP_REPORT_METRICS   = 1
 
 # Detailed routing
-# In this pass the router stops after three iterations and the layout keeps
-# the violations left. After six iterations about 5,300 remained, 98% of
-# them in the 17.5 um channel beside the seventh column, which holds 3,311
-# cells, and the count fell by 5% an iteration.
-export DETAILED_ROUTE_END_ITERATION = 3
+# Capped at three iterations, the router left 6,207 markers, 98% of them in
+# the channel beside the seventh column, which now takes twice its width.
+# The cap of 15 iterations bounds the run's time.
+export DETAILED_ROUTE_END_ITERATION = 15
 
 # Final
 # The fakeram views have no layout. The final hook renames the scan

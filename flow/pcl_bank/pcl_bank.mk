@@ -114,7 +114,7 @@ BANK_VIEWS_DIR := $(BANK_WORK)/views
 $(eval $(call flow_stage,$(BANK_STAMPS),views,\
   for corner in ss tt ff; do \
     VIEW_DESIGN=pcl_bank VIEW_DB=$(BANK_RESULTS)/6_final.odb VIEW_SPEF=$(BANK_RESULTS)/6_final.spef \
-    VIEW_SDC=constraints/pcl_bank_func.sdc VIEW_CORNER=$$$$corner VIEW_DIR=$(BANK_VIEWS_DIR) \
+    VIEW_SDC=constraints/pcl_bank_func.sdc VIEW_CORNER=$$$$corner VIEW_DIR=$(BANK_VIEWS_DIR) VIEW_PIN_SEGMENT=10.8 \
     DONT_USE_CELLS='$(BANK_DONT_USE)' \
     openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/block_views.tcl \
       > $(BANK_VIEWS_DIR).$$$$corner.log 2>&1 || { tail -20 $(BANK_VIEWS_DIR).$$$$corner.log; exit 1; }; \

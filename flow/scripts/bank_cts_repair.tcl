@@ -83,9 +83,11 @@ estimate_parasitics -placement
 # short tree of their own, so they came 266 ps ahead of the rest and their
 # QN to SI and SRAM write-data paths missed hold by up to 196 ps. The gate
 # is fed instead from the ungated net whose arrival, plus the gated
-# branch's own delay, lands nearest 50 ps after the ungated flops' mean.
-# The write data register feeds the SRAMs' data pins, which need about
-# 50 ps of hold behind their own leaves.
+# branch's own delay, lands nearest 25 ps after the ungated flops' mean.
+# The gated registers take the write command from the ports, so sign-off
+# wants them within 42 ps of the mean. The write data register feeds the
+# SRAMs' data pins, which need about 50 ps of hold behind their own leaves:
+# the offset gives half of it and hold repair the rest.
 proc bank_mean_latency {nets} {
   set total 0.0
   set count 0
@@ -121,7 +123,7 @@ while {[llength $pending]} {
 set ungated_mean [bank_mean_latency $leaves]
 set gated_mean [bank_mean_latency $gated_nets]
 set gate_arrival [get_property $gate_pin arrival_max_rise]
-set target [expr {$ungated_mean + 50.0 - ($gated_mean - $gate_arrival)}]
+set target [expr {$ungated_mean + 25.0 - ($gated_mean - $gate_arrival)}]
 puts [format "bank_cts: ungated flops %.1f ps, gated flops %.1f ps, gate %.1f ps, target %.1f ps" \
   $ungated_mean $gated_mean $gate_arrival $target]
 lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y

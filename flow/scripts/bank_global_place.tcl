@@ -62,6 +62,33 @@ set strip_low [lindex [channel_rows [dict get $column_x1 6] \
   [expr {[dict get $column_x1 6] + $high - $low}]] 0]
 dict set bounds 3 [list $strip_low [expr {$strip_low + $high - $low}]]
 
+# Channel 3 holds the seventh column's partial AND and the match and enable
+# registers, about 3,300 cells. Kept to one channel width, it left 6,207
+# router markers after four detailed-route iterations. It takes twice that
+# width of the logic region, which leaves the port registers the strip along
+# the spine edge, and beside the action table only the width up to the
+# table's halo.
+set wide_high [expr {$strip_low + 2 * ($high - $low)}]
+set action_box ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [string match u_action.* [$inst getName]]} {
+    set action_box [$inst getBBox]
+  }
+}
+if {$action_box eq ""} {
+  error "bank_global_place: no action table"
+}
+set ::bank_action_box $action_box
+set ::bank_halo [expr {2 * $dbu}]
+set ::bank_wide_high $wide_high
+proc channel3_high {y height} {
+  set box $::bank_action_box
+  if {$y + $height > [$box yMin] - $::bank_halo && $y < [$box yMax] + $::bank_halo} {
+    return [expr {min($::bank_wide_high, [$box xMin] - $::bank_halo)}]
+  }
+  return $::bank_wide_high
+}
+
 # Rule heights
 # The heights run from the lowest to the highest read pins of a rule, so no
 # rule's AND cone grows taller, and skip the write data pin bands, where the
@@ -259,18 +286,29 @@ set encoder [dict keys $encoder]
 # Move the cells into their channels and rule heights
 set moved {0 0 1 0 2 0 3 0}
 set count {0 0 1 0 2 0 3 0}
+# A cell outside its channel goes to the channel's edge, except in channel
+# 3, where cells outside are spread over the width by a golden-ratio
+# sequence, so that they do not pile up along one edge.
+set spread 0.0
 dict for {name channel} $::bank_channel {
   set inst [$block findInst $name]
   lassign [dict get $bounds $channel] low high
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
-  dict incr count $channel
-  if {$x < $low || $x + $width > $high} {
-    set x [expr {$x < $low ? $low : $high - $width}]
-    dict incr moved $channel
-  }
   if {[dict exists $::bank_rule $name]} {
     set y [rule_height [dict get $::bank_rule $name]]
+  }
+  dict incr count $channel
+  if {$channel == 3} {
+    set high [channel3_high $y [[$inst getMaster] getHeight]]
+    if {$x < $low || $x + $width > $high} {
+      set spread [expr {fmod($spread + 0.6180339887, 1.0)}]
+      set x [expr {$low + int($spread * ($high - $low - $width))}]
+      dict incr moved $channel
+    }
+  } elseif {$x < $low || $x + $width > $high} {
+    set x [expr {$x < $low ? $low : $high - $width}]
+    dict incr moved $channel
   }
   $inst setLocation $x $y
 }
@@ -294,6 +332,7 @@ foreach name $encoder {
 puts "bank_global_place: [llength $encoder] encoder cells, $shifted shifted into the logic region"
 puts [format "bank_global_place: rule heights over %.2f um in %d segments" \
   [expr {$::bank_span / double($dbu)}] [expr {[llength $::bank_segments] / 2}]]
+dict set bounds 3 [list $strip_low $wide_high]
 dict for {channel total} $count {
   lassign [dict get $bounds $channel] low high
   puts [format "bank_global_place: channel %d x %.2f to %.2f um, %d cells, %d moved in" \

@@ -89,12 +89,14 @@ dict for {index inst} $tables {
 
 # Place the action table
 # It faces the spine edge at the north end, beside the result pins, and
-# leaves one channel width for the result registers.
+# leaves one channel width for the result registers. It stands against the
+# core's north edge, so that the logic region beside the seventh column is
+# free to its full width below it for the match and enable registers.
 set action_master [$action_table getMaster]
 set action_width [expr {[$action_master getWidth] / double($dbu)}]
 set action_height [expr {[$action_master getHeight] / double($dbu)}]
 set action_x [snap_up [expr {$core_x1 - $channel_width - $action_width}] $core_x0 $site_width]
-set action_y [snap_up [expr {$column_y0 + $column_height - $action_height}] 0 $macro_grid]
+set action_y [expr {floor(($core_y1 - $action_height) / $macro_grid + 1e-6) * $macro_grid}]
 place_macro -macro_name [$action_table getName] -location [list $action_x $action_y] -orientation MY -exact
 puts [format "bank_macros: %-16s MY at (%.3f, %.3f)" [$action_table getName] $action_x $action_y]
 

@@ -68,6 +68,16 @@ if {!$tree && [llength [get_cells -quiet input*]] == 0} {
   estimate_parasitics -placement
 }
 
+# Mean clock arrival
+# The registers' mean arrival after the clock pin, which the level above
+# balances its own registers to. A timing view gives only the earliest and
+# latest clock tree paths, whose midpoint stood 50 ps after the bank's mean.
+if {$tree} {
+  set file [open $view_dir/${design}_$corner.mean w]
+  puts $file [format "%.1f" [mean_clock_arrival clk_core]]
+  close $file
+}
+
 # Write the timing view
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
@@ -92,6 +102,57 @@ if {!$tree} {
   puts -nonewline $file $text
   close $file
   puts "block_views: removed the placed block's clock tree paths"
+}
+
+# Split the supply pins
+# The drop analysis at the level above feeds a block's current into the
+# centre of each of its supply pin shapes. The bank's M6 straps run its
+# whole width, so the current of the whole bank met at its middle column and
+# ran there along each strap: the top read 12.6% of drop at the banks
+# (top-signoff-1). In the abstract each strap is written as segments of at
+# most VIEW_PIN_SEGMENT um (10.8, one for each of the top's M7 strap pairs),
+# so the current is spread over the bank as it draws it. The metal is the
+# same; only the abstract's pin shapes are cut. The session writes nothing
+# back to the database.
+if {$corner eq "ss" && [info exists ::env(VIEW_PIN_SEGMENT)] && $::env(VIEW_PIN_SEGMENT) ne ""} {
+  set block [ord::get_db_block]
+  set step [expr {round($::env(VIEW_PIN_SEGMENT) * [$block getDbUnitsPerMicron])}]
+  set split 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set x0 [$box xMin]
+        set y0 [$box yMin]
+        set x1 [$box xMax]
+        set y1 [$box yMax]
+        set horizontal [expr {$x1 - $x0 >= $y1 - $y0}]
+        set length [expr {$horizontal ? $x1 - $x0 : $y1 - $y0}]
+        if {$length <= $step} {
+          continue
+        }
+        odb::dbBox_destroy $box
+        set count [expr {int(ceil(double($length) / $step))}]
+        for {set i 0} {$i < $count} {incr i} {
+          set from [expr {$i * $length / $count}]
+          set to [expr {($i + 1) * $length / $count}]
+          if {$horizontal} {
+            odb::dbBox_create $bpin $layer [expr {$x0 + $from}] $y0 [expr {$x0 + $to}] $y1
+          } else {
+            odb::dbBox_create $bpin $layer $x0 [expr {$y0 + $from}] $x1 [expr {$y0 + $to}]
+          }
+        }
+        incr split
+      }
+    }
+  }
+  if {$split == 0} {
+    error "block_views: VIEW_PIN_SEGMENT is set, but no supply pin shape is longer than it"
+  }
+  puts "block_views: $split supply pin shapes written as segments of at most $::env(VIEW_PIN_SEGMENT) um"
 }
 
 # Write the abstract

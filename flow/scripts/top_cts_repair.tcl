@@ -97,17 +97,33 @@ foreach pin $bank_pins {
 }
 
 # Read the bank's own insertion delay
-# The midpoint of the early and late clock tree paths of the bank's timing
-# view is where its registers are clocked.
+# The bank's views session writes its registers' mean clock arrival after
+# the clock pin beside its timing view.
 set bank_view [lsearch -inline -glob $::env(ADDITIONAL_LIBS) */pcl_bank_ss.lib]
-set file [open $bank_view]
-set text [read $file]
+set file [open [file rootname $bank_view].mean]
+set bank_tree [string trim [read $file]]
 close $file
-if {![regexp {min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE+]+)"\)} $text -> bank_early]
-    || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([-0-9.eE+]+)"\)} $text -> bank_late]} {
-  error "top_cts: the bank's timing view has no clock tree paths"
+if {![string is double -strict $bank_tree] || $bank_tree <= 0} {
+  error "top_cts: the bank's mean clock arrival '$bank_tree' is not a delay"
 }
-set bank_tree [expr {($bank_early + $bank_late) / 2.0}]
+
+# Time the trunk on M7
+# The trunk's 80 um hops are routed on M7. Timed with M5 wires, the bank
+# pins came at about 245 ps, against 188 ps extracted (top-signoff-1), and
+# the spine was set that much late. With M7 wires they came at 211 ps. The
+# spine's own tree, of short hops, is timed on M5 as before.
+proc top_bank_arrival {pins} {
+  set_wire_rc -clock -layer M7
+  estimate_parasitics -placement
+  set latest 0.0
+  foreach pin $pins {
+    set latest [expr {max($latest, [top_arrival $pin])}]
+  }
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+  return $latest
+}
+set latest [top_bank_arrival $bank_pins]
 
 # Delay the spine's tree
 # The spine's core registers are brought to the banks' registers by a chain
@@ -214,10 +230,9 @@ puts [format "top_cts: divider clock gate at %.1f ps, AXI registers at %.1f ps, 
 report_clock_min_period
 
 # Repair setup
-# Hold is left to the sign-off report in this pass. The AXI registers sit
-# about 400 ps behind the forwarded clock and apart from the spine's core
-# registers, and a first repair found 1,769 hold endpoints and had inserted
-# 5,600 buffers when it was stopped.
+# Hold is repaired after global routing, on the routes' wires. Before the
+# clocks were balanced, a first repair here found 1,769 hold endpoints and
+# had inserted 5,600 buffers when it was stopped.
 repair_timing_helper -setup
 detailed_placement
 estimate_parasitics -placement
