@@ -122,8 +122,25 @@ $(eval $(call flow_stage,$(TOP_STAMPS),cts,\
 # Global route, detailed route and fill
 $(eval $(call flow_stage,$(TOP_STAMPS),grt,\
   $$(TOP_ORFS) do-5_1_grt,cts,,$$(TOP_GRT_SETTINGS)))
+# Clock balance after global routing
+# flow/scripts/top_clock_balance.tcl times the spine's registers and the
+# bank pins in a session of its own, takes the bank's own mean from the
+# routed bank's views, and takes buffers out of the spine's delay chain (or
+# adds them) to match. The pin correlation is the one found on the last
+# routed top. It rewrites 5_1_grt.odb and leaves 5_1_clock_balance.done
+# behind on success. It waits for the routed bank's views.
+TOP_BALANCE_MEAN := $(BANK_VIEWS_DIR)/pcl_bank_ss.mean
+TOP_BALANCE_VARS := BALANCE_BANK_MEAN=$(TOP_BALANCE_MEAN) BALANCE_PIN_CORRELATION=23 \
+                    BALANCE_BANK_CORRELATION=0 BALANCE_TOLERANCE=12
+$(TOP_STAMPS)/clock_balance.done: $(BANK_STAMPS)/views.done
+$(eval $(call flow_stage,$(TOP_STAMPS),clock_balance,\
+  rm -f $(TOP_RESULTS)/5_1_clock_balance.done && \
+  $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_clock_balance.tcl RUN_LOG_NAME_STEM=5_1_clock_balance \
+    $(TOP_BALANCE_VARS) && \
+  test -f $(TOP_RESULTS)/5_1_clock_balance.done,grt,\
+  flow/scripts/top_clock_balance.tcl $(TOP_BALANCE_MEAN),echo $(TOP_BALANCE_VARS)))
 $(eval $(call flow_stage,$(TOP_STAMPS),route,\
-  $$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt,,$$(TOP_ROUTE_SETTINGS)))
+  $$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,clock_balance,,$$(TOP_ROUTE_SETTINGS)))
 
 # Final database, report and GDS
 # The banks' layout is merged in, so the routed bank comes first.
@@ -157,12 +174,13 @@ TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
            $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
            $(TOP_BANK_VIEWS)/pcl_bank.lef views/pcl_sensor.lef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-image \
+.PHONY: top-synth top-floorplan top-place top-cts top-clock-balance top-grt top-route top-final top-image \
         top-image-routed
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/pdn.done
 top-place: $(TOP_STAMPS)/place_detail.done
 top-cts: $(TOP_STAMPS)/cts.done
+top-clock-balance: $(TOP_STAMPS)/clock_balance.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
 top-final: $(TOP_STAMPS)/final.done

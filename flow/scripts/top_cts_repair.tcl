@@ -161,6 +161,127 @@ while {$stage < 16 && [top_spine_mean] < $target - 15.0} {
 puts [format "top_cts: bank tree %.1f ps, target %.1f ps, spine core registers at %.1f ps after %d delay buffers" \
   $bank_tree $target [top_spine_mean] $stage]
 
+# Move the spine's clock gates to earlier taps
+# The tree builder hangs each clock gate on a leaf and gives its registers a
+# tree of their own, so the range checkers' 80 gated groups and the ingress
+# write data came about 100 ps after the other core registers (top-cts-6),
+# and hold repair after global routing asked for over 800 buffers on their
+# shift paths before it was stopped. Each gate is fed instead from the net of
+# the spine's tree, within 100 um, whose arrival brings its registers
+# nearest the other core registers' mean, with at most six gates added to a
+# net. Taps on the delay chain at the port loaded it with 81 gates and
+# their wires, which delayed every register behind it by 60 ps.
+proc top_gated_pins {gate} {
+  set pins {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $gate} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+proc top_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [top_arrival $pin]}]
+  }
+  return [expr {$total / max([llength $pins], 1)}]
+}
+set spine_gates {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]
+      || [regexp {^(u_axi_divider|u_axi\.)} [$inst getName]]} {
+    continue
+  }
+  set pins [top_gated_pins $inst]
+  dict set spine_gates $inst $pins
+  foreach pin $pins {
+    dict set gated $pin 1
+  }
+}
+set core_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[dict exists $gated $name]
+      || [regexp {^(u_bank_|u_sensor|u_axi\.|u_sense_if|u_axi_reset_port|axi_reset_n)} $name]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival ne "" && $arrival < 1e6} {
+    lappend core_pins $name
+  }
+}
+set core_mean [top_mean $core_pins]
+set taps {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]] && [string match *clk_core* [$inst getName]]} {
+    lappend taps [[$inst findITerm Y] getNet]
+  }
+}
+set tap_arrivals {}
+foreach net $taps {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set tap_arrivals [$net getName] [list $net [top_arrival [[$iterm getInst] getName]/Y] {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+}
+set tap_loads {}
+set moved 0
+dict for {gate pins} $spine_gates {
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set clock [$gate findITerm CLK]
+  set gate_arrival [top_arrival [$gate getName]/CLK]
+  set wanted [expr {$gate_arrival - ([top_mean $pins] - $core_mean)}]
+  lassign [$clock getAvgXY] found gate_x gate_y
+  set best ""
+  dict for {name entry} $tap_arrivals {
+    lassign $entry net arrival tap_x tap_y
+    if {abs($tap_x - $gate_x) + abs($tap_y - $gate_y) > 100000
+        || ([dict exists $tap_loads $name] && [dict get $tap_loads $name] >= 6)} {
+      continue
+    }
+    set error [expr {abs($arrival - $wanted)}]
+    if {$best eq "" || $error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  if {$best ne "" && $best ne [$clock getNet]} {
+    $clock disconnect
+    $clock connect $best
+    dict incr tap_loads [$best getName]
+    incr moved
+  }
+}
+estimate_parasitics -placement
+set gated_means {}
+dict for {gate pins} $spine_gates {
+  if {[llength $pins]} {
+    lappend gated_means [top_mean $pins]
+  }
+}
+set gated_means [lsort -real $gated_means]
+puts [format "top_cts: %d of %d spine clock gates moved, core registers at %.1f ps, gated groups now %.1f to %.1f ps" \
+  $moved [dict size $spine_gates] [top_mean $core_pins] [lindex $gated_means 0] [lindex $gated_means end]]
+
 # Move the divider along the spine's delay chain
 # On the balanced tree the AXI registers would come a clock gate, a mux and
 # a tree of their own after the core registers. The divider's clock gate is
