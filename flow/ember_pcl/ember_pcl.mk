@@ -119,28 +119,30 @@ $(eval $(call flow_stage,$(TOP_STAMPS),cts,\
   $$(TOP_ORFS) do-4_1_cts do-4_cts,place_detail,\
   flow/scripts/top_cts_setup.tcl flow/scripts/top_cts_repair.tcl $(TOP_SDC),$$(TOP_CTS_SETTINGS)))
 
-# Global route, detailed route and fill
-$(eval $(call flow_stage,$(TOP_STAMPS),grt,\
-  $$(TOP_ORFS) do-5_1_grt,cts,,$$(TOP_GRT_SETTINGS)))
-# Clock balance after global routing
+# Clock balance after the tree
 # flow/scripts/top_clock_balance.tcl times the spine's registers and the
-# bank pins in a session of its own, takes the bank's own mean from the
-# routed bank's views, and takes buffers out of the spine's delay chain (or
-# adds them) to match. The pin correlation is the one found on the last
-# routed top. It rewrites 5_1_grt.odb and leaves 5_1_clock_balance.done
-# behind on success. It waits for the routed bank's views.
+# bank pins in a session of its own, moves the spine's clock gates and the
+# AXI divider to the taps that bring their registers to the core mean, and
+# takes buffers out of the spine's delay chain (or adds them) so that the
+# core mean meets the banks' registers. The bank's own mean comes from the
+# routed bank's extracted views, so this stage waits for them; the pin
+# correlation is the one found on the last routed top. It rewrites
+# 4_cts.odb and leaves 4_2_clock_balance.done behind on success.
 TOP_BALANCE_MEAN := $(BANK_VIEWS_DIR)/pcl_bank_ss.mean
-TOP_BALANCE_VARS := BALANCE_BANK_MEAN=$(TOP_BALANCE_MEAN) BALANCE_PIN_CORRELATION=23 \
-                    BALANCE_BANK_CORRELATION=0 BALANCE_TOLERANCE=12
+TOP_BALANCE_VARS := BALANCE_BANK_MEAN=$(TOP_BALANCE_MEAN) BALANCE_PIN_CORRELATION=23 BALANCE_TOLERANCE=12
 $(TOP_STAMPS)/clock_balance.done: $(BANK_STAMPS)/views.done
 $(eval $(call flow_stage,$(TOP_STAMPS),clock_balance,\
-  rm -f $(TOP_RESULTS)/5_1_clock_balance.done && \
-  $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_clock_balance.tcl RUN_LOG_NAME_STEM=5_1_clock_balance \
+  rm -f $(TOP_RESULTS)/4_2_clock_balance.done && \
+  $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_clock_balance.tcl RUN_LOG_NAME_STEM=4_2_clock_balance \
     $(TOP_BALANCE_VARS) && \
-  test -f $(TOP_RESULTS)/5_1_clock_balance.done,grt,\
+  test -f $(TOP_RESULTS)/4_2_clock_balance.done,cts,\
   flow/scripts/top_clock_balance.tcl $(TOP_BALANCE_MEAN),echo $(TOP_BALANCE_VARS)))
+
+# Global route, detailed route and fill
+$(eval $(call flow_stage,$(TOP_STAMPS),grt,\
+  $$(TOP_ORFS) do-5_1_grt,clock_balance,,$$(TOP_GRT_SETTINGS)))
 $(eval $(call flow_stage,$(TOP_STAMPS),route,\
-  $$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,clock_balance,,$$(TOP_ROUTE_SETTINGS)))
+  $$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt,,$$(TOP_ROUTE_SETTINGS)))
 
 # Final database, report and GDS
 # The banks' layout is merged in, so the routed bank comes first.

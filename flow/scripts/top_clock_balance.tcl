@@ -1,25 +1,32 @@
-# Top clock balance after global routing
+# Top clock balance after the tree
 
-# The tree's hook balances the spine's registers to the banks' registers on
-# its own estimate and on the bank's views from its clock tree stage, which
-# on the routed top of top-signoff-1 put the spine about 110 ps after the
-# banks. In a fresh session on that layout's placement, with the trunk's
-# wires timed on M7 (where its 80 um hops run) and the spine's on M5, the
-# estimate read the bank pins 23 ps later than sign-off's extraction and the
-# spine's registers within 10 ps of it. This step times the layout so, takes
-# that figure off the bank pins, adds the routed bank's own mean clock
-# arrival from its extracted views, and takes buffers out of the spine's
-# delay chain at the port, or adds them, until the spine's mean meets the
-# banks' registers'. Each chain buffer is about 23 ps at SS. It then routes
-# the design globally again, so that the changed nets have guides. Run on
-# its own output, it finds the layout balanced.
+# The tree's hook balances the spine to the banks on its own estimate and on
+# the bank's views from its clock tree stage. On the routed top of
+# top-signoff-1 that put the spine's registers about 110 ps after the
+# banks', and the spine's gated groups (the range checkers' bounds, the
+# ingress write data, the AXI row words) about 100 ps after the other core
+# registers, whose shift hops then missed hold by as much (the hook now
+# moves the gates to earlier taps of the spine's tree). In a fresh
+# session on that layout's placement, with the trunk's wires timed on M7
+# (where its 80 um hops run) and the spine's on M5, the estimate read the
+# bank pins 23 ps later than sign-off's extraction and the spine's
+# registers within 10 ps of it. The hook's own figures differed from the
+# fresh session's by up to 50 ps, so the spine is balanced to the banks
+# here, in a session of its own, before global routing and its hold
+# repair: buffers are taken out of the spine's delay chain at the port, or
+# added, until the core registers' mean meets the banks' registers': the
+# bank pins, less the pin correlation, plus the routed bank's own mean
+# clock arrival from its extracted views. Each chain buffer is about 23 ps
+# at SS. The AXI divider and the spine's clock gates hang on the chain and
+# the spine's tree below the buffers taken out, so they move with it.
+#
+# Run on its own output, it finds the layout balanced.
 #
 # Environment, beside the flow's: BALANCE_BANK_MEAN (the bank's mean clock
-# arrival file at SS), BALANCE_PIN_CORRELATION and BALANCE_BANK_CORRELATION
-# (ps taken off the estimated bank pin arrival and off the bank's mean),
-# BALANCE_TOLERANCE (ps).
+# arrival file at SS), BALANCE_PIN_CORRELATION (ps taken off the estimated
+# bank pin arrival), BALANCE_TOLERANCE (ps).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt.odb 5_1_grt.sdc
+load_design 4_cts.odb 4_cts.sdc
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
@@ -30,10 +37,16 @@ close $file
 if {![string is double -strict $bank_tree] || $bank_tree <= 0} {
   error "top_clock_balance: the bank's mean clock arrival '$bank_tree' is not a delay"
 }
-set bank_tree [expr {$bank_tree - $::env(BALANCE_BANK_CORRELATION)}]
 
-proc balance_arrival {pin} {
+proc top_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
+}
+proc top_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [top_arrival $pin]}]
+  }
+  return [expr {$total / max([llength $pins], 1)}]
 }
 
 # The banks' registers: the pins timed on M7, plus the bank's own mean
@@ -42,41 +55,89 @@ proc balance_banks {bank_tree} {
   estimate_parasitics -placement
   set pins 0.0
   foreach bank {u_bank_sw u_bank_nw u_bank_se u_bank_ne} {
-    set pins [expr {$pins + [balance_arrival $bank/clk_core] / 4.0}]
+    set pins [expr {$pins + [top_arrival $bank/clk_core] / 4.0}]
   }
-  return [expr {$pins - $::env(BALANCE_PIN_CORRELATION) + $bank_tree}]
-}
-
-# The spine's core registers, timed on M5
-proc balance_spine {} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
-  set total 0.0
-  set count 0
+  return [expr {$pins - $::env(BALANCE_PIN_CORRELATION) + $bank_tree}]
+}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# The registers behind each spine clock gate
+proc top_gated_pins {gate} {
+  set pins {}
+  set pending [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $gate} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend pins "[$inst getName]/CLK"
+      }
+    }
+  }
+  return $pins
+}
+set spine_gates {}
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]
+      || [regexp {^(u_axi_divider|u_axi\.)} [$inst getName]]} {
+    continue
+  }
+  set pins [top_gated_pins $inst]
+  dict set spine_gates $inst $pins
+  foreach pin $pins {
+    dict set gated $pin 1
+  }
+}
+
+# The core registers: the spine's, without the gated groups and the AXI and
+# sensor domains
+proc top_core_pins {gated} {
+  set pins {}
   foreach pin [sta::all_registers -clock_pins] {
     set name [get_full_name $pin]
-    if {[regexp {^(u_bank_|u_sensor|u_axi\.|u_sense_if|u_axi_reset_port|axi_reset_n)} $name]} {
+    if {[dict exists $gated $name]
+        || [regexp {^(u_bank_|u_sensor|u_axi\.|u_sense_if|u_axi_reset_port|axi_reset_n)} $name]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival > 1e6} {
-      continue
+    if {$arrival ne "" && $arrival < 1e6} {
+      lappend pins $name
     }
-    set total [expr {$total + $arrival}]
-    incr count
   }
-  if {$count == 0} {
+  if {[llength $pins] == 0} {
     error "top_clock_balance: no spine register has a clock arrival"
   }
-  return [expr {$total / $count}]
+  return $pins
 }
+set core_pins [top_core_pins $gated]
+proc top_gated_range {spine_gates} {
+  set means {}
+  dict for {gate pins} $spine_gates {
+    if {[llength $pins]} {
+      lappend means [top_mean $pins]
+    }
+  }
+  set means [lsort -real $means]
+  return [list [lindex $means 0] [lindex $means end]]
+}
+lassign [top_gated_range $spine_gates] low high
+puts [format "top_clock_balance: core registers at %.1f ps, %d gated groups at %.1f to %.1f ps" \
+  [top_mean $core_pins] [dict size $spine_gates] $low $high]
 
-set banks [balance_banks $bank_tree]
-set spine [balance_spine]
-puts [format "top_clock_balance: bank registers at %.1f ps (bank's own tree %.1f ps), spine registers at %.1f ps" \
-  $banks $bank_tree $spine]
-
-# The chain
+# The delay chain
 # spine_clock_delay_1 drives the spine's tree, and the highest number hangs
 # on the clock port.
 set chain {}
@@ -86,76 +147,91 @@ for {set index 1} {[$block findInst spine_clock_delay_$index] ne "NULL"} {incr i
 if {[llength $chain] == 0} {
   error "top_clock_balance: the spine's delay chain was not found"
 }
-set first [lindex $chain end]
-set stage_delay [expr {[balance_arrival [$first getName]/Y] - [balance_arrival [$first getName]/A]}]
-set offset [expr {$spine - $banks}]
-set steps [expr {int(round($offset / $stage_delay))}]
-puts [format "top_clock_balance: spine %.1f ps after the banks, chain of %d buffers at %.1f ps each" \
-  $offset [llength $chain] $stage_delay]
 
-set changed 0
-if {abs($offset) > $::env(BALANCE_TOLERANCE) && $steps > 0} {
-  if {$steps >= [llength $chain]} {
-    error "top_clock_balance: the chain has [llength $chain] buffers, $steps would have to go"
+# The AXI registers, reported beside the others
+set axi_pins {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[string match u_axi.* [get_full_name $pin]]} {
+    lappend axi_pins [get_full_name $pin]
   }
-  # Take out buffers from the port's end. Every load of a buffer's output,
-  # the divider's clock gate among them, moves to its input.
-  for {set step 0} {$step < $steps} {incr step} {
-    set buffer [lindex $chain end-$step]
-    set input [[$buffer findITerm A] getNet]
-    set output [[$buffer findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] eq $buffer} {
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $input
+}
+
+# Spine to banks
+# One buffer at a time, measured again after each, while that brings the
+# two means nearer.
+proc top_chain {} {
+  set chain {}
+  set block [ord::get_db_block]
+  for {set index 1} {[$block findInst spine_clock_delay_$index] ne "NULL"} {incr index} {
+    lappend chain [$block findInst spine_clock_delay_$index]
+  }
+  return $chain
+}
+set changes 0
+set offset [expr {[top_mean $core_pins] - [balance_banks $bank_tree]}]
+puts [format "top_clock_balance: spine core registers %.1f ps after the banks' registers (bank's own tree %.1f ps), chain of %d buffers" \
+  $offset $bank_tree [llength $chain]]
+while {abs($offset) > $::env(BALANCE_TOLERANCE) && $changes < 12} {
+  set chain [top_chain]
+  set first [lindex $chain end]
+  if {$offset > 0} {
+    # Take out the buffer at the port's end. Every load of its output, the
+    # next chain buffer and any clock gate, moves to its input.
+    if {[llength $chain] < 2} {
+      error "top_clock_balance: the chain has no buffer left to take out"
     }
-    puts "top_clock_balance: took out [$buffer getName]"
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $output
-    incr changed
-  }
-} elseif {abs($offset) > $::env(BALANCE_TOLERANCE) && $steps < 0} {
-  # Add buffers at the port's end
-  set master [$first getMaster]
-  lassign [$first getLocation] x y
-  for {set step 1} {$step <= -$steps} {incr step} {
     set input [[$first findITerm A] getNet]
-    set name spine_clock_delay_[expr {[llength $chain] + $step}]
-    set buffer [odb::dbInst_create $block $master $name]
-    $buffer setLocation $x $y
+    set output [[$first findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $first} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    set name [$first getName]
+    odb::dbInst_destroy $first
+    odb::dbNet_destroy $output
+    set undo [list remove $name]
+  } else {
+    # Add a buffer at the port's end
+    set input [[$first findITerm A] getNet]
+    set name spine_clock_delay_[expr {[llength $chain] + 1}]
+    set buffer [odb::dbInst_create $::block [$first getMaster] $name]
+    $buffer setLocation {*}[$first getLocation]
     $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block ${name}_net]
+    set output [odb::dbNet_create $::block ${name}_net]
     $output setSigType CLOCK
     [$first findITerm A] disconnect
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $output
     [$first findITerm A] connect $output
-    set first $buffer
-    puts "top_clock_balance: added $name"
-    incr changed
+    set undo [list add $name]
   }
+  incr changes
+  set previous $offset
+  set offset [expr {[top_mean $core_pins] - [balance_banks $bank_tree]}]
+  puts [format "top_clock_balance: %s %s, spine core registers now %.1f ps after the banks'" \
+    [expr {[lindex $undo 0] eq "remove" ? "took out" : "added"}] [lindex $undo 1] $offset]
+  if {abs($offset) >= abs($previous)} {
+    puts "top_clock_balance: that brought the two no nearer; the last change stands"
+    break
+  }
+}
+if {$changes} {
   detailed_placement
-}
-
-if {$changed} {
   global_connect
-  set banks [balance_banks $bank_tree]
-  set spine [balance_spine]
-  puts [format "top_clock_balance: now bank registers at %.1f ps, spine registers at %.1f ps" $banks $spine]
-  # Route again, so that every net has guides for the detailed router
-  pin_access
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_balance.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-} else {
-  puts "top_clock_balance: balanced within $::env(BALANCE_TOLERANCE) ps, no change"
 }
 
-orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+set banks [balance_banks $bank_tree]
+lassign [top_gated_range $spine_gates] low high
+puts [format "top_clock_balance: bank registers at %.1f ps, core registers at %.1f ps, gated groups at %.1f to %.1f ps, AXI registers at %.1f ps" \
+  $banks [top_mean $core_pins] $low $high [top_mean $axi_pins]]
+
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
 
 # The flow's run target pipes the session through tee, so the stage looks
 # for this file as well as the exit status.
-set done [open $::env(RESULTS_DIR)/5_1_clock_balance.done w]
-puts $done [format "bank registers %.1f ps, spine registers %.1f ps" $banks $spine]
+set done [open $::env(RESULTS_DIR)/4_2_clock_balance.done w]
+puts $done [format "bank registers %.1f ps, core registers %.1f ps" $banks [top_mean $core_pins]]
 close $done
