@@ -273,8 +273,15 @@ so clock insertion is not charged to them. The SRAM stages leave the least
 room, and the cascade carries the longest wire. The first timing of the bank
 at its floorplan stage (ideal clocks, no wire load) has 201 ps of setup slack
 at SS, on the write data register's 22-load net into the rule-enable
-register. The bank's port budgets are set at 336 ps (40% of the period) for
-the spine's wiring on each side until the placed top gives the real figure.
+register. The bank's port budgets were first set at 336 ps (40% of the
+period) for the spine's wiring on each side. The routed top (flat timing
+run flat-1) gave the real figures: after the bank's result pins, the
+spine's best-of-four compare takes 378 to 394 ps and its wiring to the
+centre about 100 ps more, and the key and write command reach the far
+banks' pins from the south end over about 300 um. The budgets are now
+520 ps for inputs and 560 ps for outputs, which leaves the bank 295 ps
+from an input pin to its input register and 255 ps from its result
+register to an output pin; both registers stand at the spine edge.
 
 Sizes
 -----

@@ -429,3 +429,58 @@ diagnosis and the fix.
      - 1,119 (router)
      - \-
      - :doc:`top_routing`
+   * - bank-cts-6
+     - ``pcl_bank``
+     - 2a860d3
+     - clock tree, hook repair
+     - -57.1
+     - -4,439
+     - -56.2
+     - \-
+     - \-
+     - \-
+     - :doc:`bank_routing`
+   * - bank-grt-6
+     - ``pcl_bank``
+     - 2a860d3
+     - global route, repair
+     - -45.0
+     - -3,584
+     - -2.7 (10 ps margin)
+     - 0
+     - \-
+     - \-
+     - :doc:`bank_routing`
+   * - bank-route-4
+     - ``pcl_bank``
+     - 2a860d3
+     - detailed route, 16 iterations
+     - \-
+     - \-
+     - \-
+     - 0
+     - 2 (router)
+     - \-
+     - :doc:`bank_routing`
+   * - bank-signoff-3
+     - ``pcl_bank``
+     - 2a860d3
+     - sign-off, whole
+     - -150.9
+     - \-
+     - -15.8 (FF)
+     - 0
+     - 3 (router), deck clean on 130 windows
+     - 2,305
+     - :doc:`bank_routing`
+   * - top-xing-1
+     - ``ember_pcl``
+     - 2a860d3
+     - sign-off, structure and crossings on top-route-1
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`top_routing`

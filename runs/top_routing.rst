@@ -68,3 +68,24 @@ crossings with their own M6 straps, and the bump map feeds only the M9
 straps: the path down to the banks must be widened. The top's structure
 check found two constant AXI response bits and four unread address bits,
 both by design, and the crossings check found 43 crossings without an entry.
+
+Structure and crossings entries
+-------------------------------
+
+The sign-off configuration of the top now lists the by-design cases:
+``axi_bresp[0]`` and ``axi_rresp[0]`` as constant outputs (the slave
+answers only OKAY and SLVERR), the byte address bits of ``axi_awaddr`` and
+``axi_araddr`` as unread inputs, the three reset synchronizers, the sensor
+interface's four-phase handshake (request and acknowledge synchronizers,
+the payload held under the request, the reading held under the
+acknowledge), the heartbeat and droop synchronizers, and the AXI domain's
+asynchronous reset clamping the request, which is listed as ``other`` with
+its reason. Run with ``--only structure,crossings`` on the routed top of
+top-route-1 (top-xing-1), both checks passed every item but their stale
+pending rows, which are taken out:
+
+.. code-block:: text
+
+   FAIL  crossings    12 of 13 items passed, 35 s
+           fail pending/*: nothing fails under the pending row ember_pcl:crossings: remove the row
+           note: listed with a reason, and not verified: other/u_axi_reset_port.g_stage[0].u_flop
