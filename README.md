@@ -112,13 +112,14 @@ bank, and the early sign-off run of each level. It takes about 15 minutes.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command whole on the bank and then on the top, and runs the
-project's own checks. It takes about three hours on 15 cores.
+project's own checks. It takes about four hours on 15 cores, of which the
+bank's detailed route takes 90 minutes and the top's about 100.
 
 | Target | What it does |
 | --- | --- |
 | `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final` | Bank flow to each stage in `build/pcl_bank`; a stage runs again only when its inputs' content changes |
 | `make bank-views` | The routed bank's Liberty views, one session a corner |
-| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | Top flow to each stage in `build/ember_pcl`, against the bank's views from its clock tree stage |
+| `make top-place`, `top-cts`, `top-clock-balance`, `top-grt`, `top-route`, `top-final` | Top flow to each stage in `build/ember_pcl`, against the bank's views from its clock tree stage; the clock balance after the tree waits for the routed bank's views |
 | `make signoff-bank`, `make signoff-top` | The sign-off command, whole, on one level |
 | `make scan-shift-bank`, `scan-shift-top`, `scan-shift-bad` | Scan shift simulation through every chain of the final netlists, and its broken-chain case |
 | `make xcheck-rtl`, `xcheck-gates`, `xcheck-bad` | Four-state reset simulation in Icarus, and its missing-reset case |
