@@ -41,55 +41,19 @@ Faults in the plan
        out of balancing, so the AXI registers land at the core registers'
        mean arrival.
      - Clock tree stage of the top. The divider is fed from the spine's
-       delay chain, and the AXI registers land 28 ps after the core
-       registers' mean at SS on estimated wires. Insertion is about 635 ps,
-       over the limit (open, see the flat timing check).
-   * - R3
-     - Only M6 crosses an SRAM column east to west. Three registered
-       256-bit partials beside the write data and key slices need 64 to 87%
-       of the free M6 tracks.
-     - medium
-     - The partial AND is a cascade, so one 256-bit vector crosses each
-       column. M6 straps over the columns are sparse. Each cascade stage
-       is its own module, placed in its channel rule by rule after global
-       placement, because synthesis otherwise merged the cascade into one
-       gate per rule that crossed c4 twice.
-     - Bank global route of the flow: no overflow after the tree. Detailed
-       routing leaves 6,207 markers in the channel beside the seventh
-       column, which is open.
-   * - R4
-     - An AXI reset in mid-traffic returned the range checkers and the
-       default action to reset values while keys kept flowing.
-     - medium
-     - The range checkers, the default action and the rule-enable vectors
-       are in the core domain and only the core reset clears them.
-     - ``+test=axi_reset_lookup`` (AXI resets of several lengths under full
-       traffic, every result checked) and ``+test=axi_reset`` (core-domain
-       registers kept)
-   * - R5
-     - ``BVALID`` stays high into an AXI reset, and never falls while a core
-       reset holds the divider.
-     - medium
-     - The asynchronous output of the AXI reset synchronizer holds the AXI
-       valids and readies low at the port.
-     - ``+test=axi_reset_response`` (AXI reset with ``BVALID`` and
-       ``RVALID`` waiting, also during a core reset)
-   * - R6
-     - AXI port budgets timed against ``clk_axi`` leave the control ring 60
-       to 80 ps short at SS and hold 30 to 40 ps optimistic.
-     - medium
-     - The AXI delays are given against ``clk_axi_out``, a generated clock on
-       its output port, and counted at the pin.
-     - Sign-off timing, ``func`` mode. The forwarded clock leaves at the
-       AXI registers' own arrival. The top's sign-off run gives the AXI
-       port figures.
+       delay chain, which the clock balance stage then shortens with it.
+       On the routed top the AXI registers' mean arrival is 555.8 ps at SS
+       against the core registers' 543.5 ps (top-signoff-2). Flat insertion
+       is 635.4 ps at the range checkers' gated bounds, over 595 ps (flat-2,
+       open).
    * - R7
      - A 1.4% top share of the 2% IR budget is short of the 1.67% that the
        top needs at a 50 um bump pitch.
      - medium
      - 0.4% in a bank and 1.6% at the top.
-     - IR runs of each level: the bank drops 1.30%, over its 0.4% share,
-       and the top 12.6% from a bump map of 16 um pads, over 1.6% (open).
+     - IR runs of each level: the bank drops 1.87%, over its 0.4% share
+       (open), and the top 0.96% from a bump map of 16 um pads, within its
+       1.6% (bank-signoff-3, top-signoff-2).
 
 Cases from a second reading
 ---------------------------

@@ -82,3 +82,22 @@ all 81 gates there, and the added load delayed every register behind the
 chain by 60 ps (gated groups then 652.7 to 854.8 ps, on the hook's
 estimate). With the spine's tree alone, the gated groups came to 17 to
 57 ps after the core mean in a fresh session, from about 100 ps.
+
+The run of the second pass
+--------------------------
+
+On the top's tree of top-cts-7, with the routed bank's mean of 340.6 ps
+(bank-route-4's extracted views), the stage took five buffers out of the
+chain (top-balance-1):
+
+.. code-block:: text
+
+   top_clock_balance: core registers at 667.1 ps, 81 gated groups at 684.2 to 724.5 ps
+   top_clock_balance: spine core registers 125.1 ps after the banks' registers (bank's own tree 340.6 ps), chain of 12 buffers
+   top_clock_balance: took out spine_clock_delay_8, spine core registers now 4.3 ps after the banks'
+   top_clock_balance: bank registers at 542.7 ps, core registers at 550.4 ps, gated groups at 567.1 to 607.4 ps, AXI registers at 544.9 ps
+
+Sign-off on the routed top (top-signoff-2) read the spine's ``clk_core``
+registers at a mean of 543.5 ps and the ``clk_axi`` registers at 555.8 ps
+at SS. Setup at SS went from -242.6 ps (top-signoff-1) to -53.0 ps; the
+flat figures are in :doc:`own_checks`.

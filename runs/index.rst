@@ -484,3 +484,102 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`top_routing`
+   * - top-cts-7
+     - ``ember_pcl``
+     - 3f1909c
+     - clock tree, hook setup repair
+     - -114.3
+     - -2,439
+     - -253.1
+     - \-
+     - \-
+     - \-
+     - :doc:`clock_balance`
+   * - top-balance-1
+     - ``ember_pcl``
+     - 75c6ed9
+     - clock balance after the tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`clock_balance`
+   * - top-grt-2
+     - ``ember_pcl``
+     - 75c6ed9
+     - global route, repair
+     - -74.1
+     - -3,157
+     - -142.6 (34 buffers)
+     - 0
+     - \-
+     - \-
+     - :doc:`top_routing`
+   * - top-route-2
+     - ``ember_pcl``
+     - 75c6ed9
+     - detailed route, 4 iterations
+     - \-
+     - \-
+     - \-
+     - 0
+     - 1,078 (router)
+     - \-
+     - :doc:`top_routing`
+   * - top-signoff-2
+     - ``ember_pcl``
+     - 75c6ed9
+     - sign-off, all checks but DRC
+     - -53.0
+     - -5,752
+     - -110.0 (SS, shift), -48.5 (FF)
+     - 0
+     - 877 (router)
+     - 1,907
+     - :doc:`top_routing`
+   * - flat-2
+     - both
+     - 2a860d3
+     - flat timing, extracted
+     - -210.0
+     - -60,107
+     - -82.3 (SS), -56.3 (FF)
+     - \-
+     - \-
+     - \-
+     - :doc:`own_checks`
+   * - targets-2
+     - both
+     - 2a860d3
+     - layout targets, all passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`own_checks`
+   * - scan-2
+     - both
+     - 2a860d3
+     - scan shift, 24 chains passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`own_checks`
+   * - xcheck-2
+     - both
+     - 2a860d3
+     - four-state reset, gate level, passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`own_checks`

@@ -88,3 +88,37 @@ because the check frees ``scan_en`` there and the scan constraints give it
 no delay. The check now gives it the flow's shift budget, and the second run
 had none. The check's bad inputs (a tightened clock, a late clock, a sensor
 view with a 12 ns setup and a swapped netlist) each failed their own item.
+
+Second pass
+-----------
+
+The checks ran again on the second pass's routed levels (bank-signoff-3
+and top-signoff-2), with the bank's budgets of 520 ps in and 560 ps out.
+The targets check (targets-2) passed every item: utilization 54.5%,
+outline 2.000, channels 11.988 and 9.72 um, SLVT 0% of 82,722 cells,
+the sensor halo clean, and M6 over the columns at most 45.6% of the free
+tracks. The scan shift simulation (scan-2) shifted all 4 chains of the bank
+and all 20 of the top, the longest of 517 flops, and the four-state reset
+simulation on the routed netlists (xcheck-2) left no control output
+unknown. Flat timing (flat-2) read:
+
+.. code-block:: text
+
+   [func SS] FAIL setup: WNS -210.0 ps, TNS -60106.9 ps
+   [func SS] FAIL hold: WNS -82.3 ps, TNS -195.9 ps
+   [func SS] FAIL clock_insertion: 635.4 ps at u_range.g_checker[15].g_bounds[0].value[7]$_DFF_P_/CLK (clk_core), limit 595 ps
+   [func SS] FAIL clock_skew: 170.9 ps, earliest 464.5 ps at u_select.e9_bank[0]$_DFF_P_/CLK, limit 100 ps
+   [func SS] FAIL port_input/u_bank_sw: 640.2 ps at in_wr_data[90], mean arrival 510.2 ps, budget 520 ps
+   [func SS] FAIL port_output/u_bank_sw: 607.4 ps at out_priority[8], mean arrival 510.2 ps, budget 560 ps
+   [func FF] FAIL hold: WNS -56.3 ps, TNS -1794.4 ps
+   [func FF] FAIL sensor_hold: worst -12.6 ps at u_sensor/trim[1]
+   [scan_shift SS] FAIL setup: WNS -284.4 ps, TNS -202500.2 ps
+   [scan_shift SS] FAIL hold: WNS -110.0 ps, TNS -3651.7 ps
+
+The worst functional path runs from the spine's key register
+``u_ingress.search_key[75]`` to ``u_bank_nw/key_q[75]``. The shift-mode
+setup miss is ``scan_en``: with the 2 ns port budget of the shift mode, its
+buffered net across the top and into each bank's scan enables arrives
+284 ps after the next shift edge. The first try of this run started while
+the top's sign-off run was writing its parasitics, and failed on the
+missing SPEF files; it was run again once they were written.

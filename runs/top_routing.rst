@@ -89,3 +89,70 @@ pending rows, which are taken out:
    FAIL  crossings    12 of 13 items passed, 35 s
            fail pending/*: nothing fails under the pending row ember_pcl:crossings: remove the row
            note: listed with a reason, and not verified: other/u_axi_reset_port.g_stage[0].u_flop
+
+Second pass
+-----------
+
+The top was built again against the second bank (commit 75c6ed9): the
+trunk timed on M7, the spine's clock gates on earlier taps of its tree,
+the clock balance stage before global routing (see
+:doc:`clock_balance`), repair of setup and hold after global routing, and
+the bank's abstract with its supply pins in 10.8 um segments. Global
+routing ended without overflow (top-grt-2, 446,851 um). Its repair left
+setup at -74.1 ps on the best-of-four registers and stopped hold repair at
+-142.6 ps on ``axi_bvalid`` after 34 buffers. Detailed routing ran four
+iterations on 11 threads in 2 h 8 min (top-route-2):
+
+.. code-block:: text
+
+   violations after each iteration: 9368 3790 3353 1078
+
+The sign-off command ran every check but DRC on it (top-signoff-2); DRC ran
+apart, in its own folder:
+
+.. code-block:: text
+
+   SIGNOFF FAIL ember_pcl (not signed off): 21 passed; failed: ir, levels; open:
+   routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna,
+   rebuilt, faults; not run: drc, record
+
+The drop fails only on its pending row, and ``levels`` because the bank's
+own run fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - top-signoff-1
+     - top-signoff-2
+   * - Setup at SS
+     - -242.6 ps (range hits to the banks' key pins)
+     - -53.0 ps (core reset register to the range checkers' bounds)
+   * - Hold, worst
+     - -177.4 ps at SS, -117.9 ps at FF
+     - -110.0 ps at SS in shift, -48.5 ps at FF in func
+   * - Static drop at SS, bump map
+     - 12.6% on VDD, 11.6% on VSS
+     - 0.96%, against 1.6%
+   * - Spine registers' mean clock arrival at SS, skew
+     - \-
+     - 543.5 ps, 265 ps
+   * - Port register skew at SS
+     - 106 ps
+     - 86.8 ps
+   * - Pins over the slew limit at SS
+     - 115
+     - 176, worst 577 ps at the AXI and sensor clock muxes
+   * - Router markers, LVS shorts
+     - 1,119, 67
+     - 877, 79
+   * - Cells, area
+     - 10,831 cells (own count), 1,707 um2
+     - 6,685 logic cells, 1,907 um2
+
+The drop had been read with each bank's current fed into the middle of each
+of its full-width M6 pins; with the pins in segments the top's grid drops
+0.96%. Equivalence, gate-level simulation, coverage (100% of lines and
+branches), mutants (96.7% and 100%), power (637 mW, 633 mW of it in the
+banks' views), the grid, placement, macros, structure, crossings and the
+SDC checks pass.

@@ -11,95 +11,96 @@ thermal and droop sensor interface. A result leaves 11 cycles after its key.
 
 ![Routed top: four banks around the spine, M2 to M7](doc/images/ember_pcl_routed.png)
 
-The routed top above is drawn from its GDS (top-route-1, commit b7baf74),
-with the four routed banks merged in. The placed top and bank are in
-[doc/images/ember_pcl_placed.png](doc/images/ember_pcl_placed.png) and
-[doc/images/pcl_bank_placed.png](doc/images/pcl_bank_placed.png).
+The routed top above is drawn from its GDS (top-route-2, commit 75c6ed9),
+with the four routed banks of bank-route-4 merged in. The placed top and
+bank of the first pass are in [doc/images/ember_pcl_placed.png](doc/images/ember_pcl_placed.png)
+and [doc/images/pcl_bank_placed.png](doc/images/pcl_bank_placed.png).
 
 The design is **not signed off**. Both levels have been taken through clock
-trees, routing and GDS once, with detailed routing stopped after four
-iterations, and the sign-off command has been run on each, so that every
-remaining miss is known. The top's run was stopped in its last check, DRC,
-which had covered 159 of its 601 windows. The misses are listed below and in
-`signoff/pending`.
+trees, routing and GDS twice. In the second pass the bank's detailed route
+converged (3 router markers, its DRC and LVS pass) and the top's was again
+stopped after four iterations. The sign-off command has been run whole on
+the bank, and on the top with its DRC in a run of its own, so that every
+remaining miss is known; they are listed below and in `signoff/pending`.
 
 The RTL is frozen at commit c3dd035 (the last RTL change, in the best-of-four
 compare). After it, an RTL change needs a reason from a report, a review or a
-failing test.
+failing test. No RTL changed in the second pass.
 
 ## Targets and results
 
-Figures come from the runs listed in [runs/index.rst](runs/index.rst). Both
-levels were built and signed off from commit b7baf74 (bank-signoff-2,
-top-signoff-1), and the project's own checks ran on those runs' netlists and
-parasitics with the scripts of commit 022f90c (flat-1, targets-1, scan-1,
-xcheck-1). The top's clock tree figures on estimated wires are from its flow
-run (top-cts-6), and its line and branch counts from commit 0976e21
-(coverage-1).
+Figures come from the runs listed in [runs/index.rst](runs/index.rst). The
+bank was built and signed off from commit 2a860d3 (bank-route-4,
+bank-signoff-3), the top from commit 75c6ed9 (top-route-2, top-signoff-2),
+and the project's own checks ran on those runs' netlists and parasitics
+with the scripts of commit 2a860d3 (flat-2, targets-2, scan-2, xcheck-2).
+The top's line and branch counts are from commit 0976e21 (coverage-1).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-2 (bench `+test=workload`) |
-| Key to result latency | at most 12 cycles | 11 | bank-signoff-2 |
-| Mutants caught, all and control | 85%, 70% | bank 93.3%, 75% | bank-signoff-2 |
-| Line and branch coverage | 90% | bank 100% of 89 lines and 15 branches; top 100% of 380 lines and 123 branches | bank-signoff-2, coverage-1 |
-| Equivalence and gate-level simulation | pass | pass at the bank, on the synthesized and the final netlist | bank-signoff-2 |
-| Bank outline | 2:1, 53% utilization | 356.4 x 178.2 um, 54.2% routed | bank-signoff-2 |
-| Bank routed cell area | | 2,115 um2 (7,803 logic cells, 15,765 placed with taps and buffers) | bank-signoff-2 |
-| Bank setup and hold at SS, FF, extracted | no violation | setup -123.4 ps at SS; hold -48.5 ps at SS, -34.2 ps at FF | bank-signoff-2 |
-| Bank routing and DRC | clean | 6,207 router markers, 677 deck markers, 202 LVS shorts, in one channel | bank-route-3, bank-signoff-2 |
-| Bank static IR drop at SS | 0.4% | 1.30% | bank-signoff-2 |
-| Bank clock, SS | insertion 595 ps, skew 100 ps | mean arrival 313 ps, skew 162 ps | bank-signoff-2 |
-| Top clock tree, SS, estimated wires | insertion 595 ps, skew 100 ps | bank pins at 300 ps, spine core registers at 634 ps, AXI registers at 662 ps | top-cts-6 |
-| Top setup and hold after the tree, estimated wires | no violation | setup -142.6 ps, hold -282 ps (not repaired) | top-cts-6 |
-| Top setup and hold at SS, FF, extracted, bank views | no violation | setup -242.6 ps at SS; hold -177.4 ps at SS, -117.9 ps at FF (not repaired) | top-signoff-1 |
-| Top routing, LVS and DRC | clean | 1,119 router markers, 67 LVS shorts, in the spine; DRC not finished | top-route-1, top-signoff-1 |
-| Top static IR drop at SS, bump map | 1.6% | 12.6% on VDD, 11.6% on VSS | top-signoff-1 |
-| Top equivalence, gate-level simulation, mutants, coverage | pass | pass | top-signoff-1 |
-| Flat timing, both levels, extracted | no violation | func setup -423.3 ps at SS, hold -244.3 ps at SS and -153.1 ps at FF; shift hold -266.3 ps | flat-1 |
-| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 743.1 ps, 286.3 ps | flat-1 |
-| Bank port budgets, four placements | 336 ps in and out | inputs 738 to 849 ps, outputs 551 to 631 ps | flat-1 |
-| Sensor pins, setup and hold | no violation | setup met at both corners, hold +6.6 ps at SS and -58.0 ps at FF | flat-1 |
-| Channels between banks and spine | at most 12 um | 11.988 um, 9.72 um north to south | targets-1 |
-| SLVT share | at most 28% of cells | 0% of 73,891 cells (LVT and RVT only) | targets-1 |
-| Bank M6 over the SRAM columns (R3) | under half the free tracks | 3.1 to 45.3% | targets-1 |
-| Sensor halo | no cell within 4 um | none | targets-1 |
-| Scan chains | 4 per bank, 4 in the spine | 516 to 517 flops per bank chain, 394 to 395 per spine chain, all 20 shifted through the routed netlists | scan-1 |
-| Four-state reset simulation | no control output unknown | none, on the RTL and on the routed netlists | xcheck-1 |
+| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-3, top-signoff-2 (bench `+test=workload`) |
+| Key to result latency | at most 12 cycles | 11 | bank-signoff-3, top-signoff-2 |
+| Mutants caught, all and control | 85%, 70% | bank 93.3%, 75%; top 96.7%, 100% | bank-signoff-3, top-signoff-2 |
+| Line and branch coverage | 90% | bank 100% of 89 lines and 15 branches; top 100% of 380 lines and 123 branches | bank-signoff-3, coverage-1 |
+| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-3, top-signoff-2 |
+| Bank outline | 2:1, 53% utilization | 356.4 x 178.2 um, 54.5% routed | bank-signoff-3, targets-2 |
+| Bank routed cell area | | 2,305 um2 (7,803 logic cells, 17,201 placed with taps and buffers) | bank-signoff-3 |
+| Bank setup and hold, extracted | no violation | setup -150.9 ps at SS (write bus to the far tables); hold met at SS, -15.8 ps at FF | bank-signoff-3 |
+| Bank routing, DRC and LVS | clean | 3 router markers; deck clean on the 130 windows it ran; LVS clean | bank-signoff-3 |
+| Bank static IR drop at SS | 0.4% | 1.87% on VDD, 1.61% on VSS | bank-signoff-3 |
+| Bank clock at SS | insertion 595 ps, skew 100 ps | mean arrival 340.6 ps after the pin, skew 111.3 ps; port registers 53.3 ps from the mean against 42 | bank-signoff-3 |
+| Top setup and hold, extracted, bank views | no violation | setup -53.0 ps at SS; hold -110.0 ps at SS in shift, -48.5 ps at FF | top-signoff-2 |
+| Top routing and LVS | clean | 877 router markers, 79 LVS shorts, in the spine | top-signoff-2 |
+| Top DRC | clean | not finished when this was written | top-signoff-2 |
+| Top static IR drop at SS, bump map | 1.6% | 0.96% | top-signoff-2 |
+| Top routed cell area, die | | 1,907 um2 (6,685 logic cells); die 788.94 x 370.44 um | top-signoff-2 |
+| Flat timing, both levels, extracted | no violation | func setup -210.0 ps at SS (spine key register to a bank's key register), hold -82.3 ps at SS and -56.3 ps at FF | flat-2 |
+| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 635.4 ps, 170.9 ps | flat-2 |
+| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 614 to 640 ps, outputs 597 to 607 ps | flat-2 |
+| Sensor pins, setup and hold | no violation | setup met; hold +117.5 ps at SS, -12.6 ps at FF | flat-2 |
+| Channels between banks and spine | at most 12 um | 11.988 um, 9.72 um north to south | targets-2 |
+| SLVT share | at most 28% of cells | 0% of 82,722 cells (LVT and RVT only) | targets-2 |
+| Bank M6 over the SRAM columns (R3) | under half the free tracks | 3.2 to 45.6% | targets-2 |
+| Sensor halo | no cell within 4 um | none | targets-2 |
+| Scan chains | 4 per bank, 4 in the spine | all 20 shifted through the routed netlists, longest 517 flops | scan-2 |
+| Four-state reset simulation | no control output unknown | none, on the RTL and on the routed netlists | xcheck-2 |
 
 ## What is open
 
 Every miss of the sign-off command stands in `signoff/pending` with its
 figure, and the project's own checks have keys without a colon there.
 
-- Routing. Both levels stop detailed routing after four iterations in this
-  pass. The bank keeps 6,207 router markers, nearly all in the 17.5 um
-  channel beside its seventh column, where 3,300 cells meet the seventh
-  column's table reads, both cascade stages and the rule-enable register.
-  Its logic must be spread into the logic region before the next route.
-- The top's detailed route kept 1,119 markers after four iterations, in the
-  spine, which holds every standard cell of the top in 50 um.
-- Clock tree. A bank's own tree takes about 335 ps at SS from its pin, and
-  the north banks' pins lie 314 um from the clock port, so the registers of
-  both levels are clocked at about 635 ps on the flow's estimate and up to
-  743 ps flat with extracted wires, over the 595 ps insertion limit, with
-  286 ps of skew.
-  The bank's clock leaves reach 272 ps of slew at TT against 60 ps. The fix
-  is a faster bank tree (the bank's pin nearer its centre of sinks, and
-  smaller leaves) and a top trunk on M7.
-- Timing. The bank misses setup by 123 ps on the rule-enable write path and
-  hold by 49 ps. Flat across both levels, setup misses by 423 ps and hold by 244 ps at SS,
-  mostly between the banks and the spine, whose clocks stand 286 ps apart. Hold was left to this report at the top,
-  because repair before the clocks were balanced asked for over 5,000
-  buffers. The bank's output budget of 336 ps is less than the best-of-four
-  compare in the spine takes (378 to 394 ps on the placed top), so the
-  budget split must be derived again.
-- Static drop. 1.30% in the bank against its 0.4% share, and 12.6% at the
-  top against 1.6%, worst at the banks, which take their supply from the
-  top's M7 straps through their M6 pins.
-- Crossings and structure at the top. The crossings have no entries yet,
-  and two constant response bits and four unread address bits want
-  entries with their reasons.
+- Timing. The bank misses setup by 151 ps on its 256-bit write bus, from
+  the write data register at the spine edge to the data pins of the far
+  columns, where hold buffers for the SRAMs' 50 ps of data hold sit in the
+  path; no repair after routing was run. Flat across both levels, setup
+  misses by 210 ps at SS (spine key registers to the banks' key
+  registers) and hold by 82 ps. The top's hold repair after global routing
+  stopped after 34 buffers at -142.6 ps on the AXI outputs, and shift hops
+  from the sensor interface into the AXI row words miss hold by 110 ps.
+- Clock tree. The spine is now balanced to the banks by measurement (the
+  clock balance stage), and flat insertion is 635 ps against 595 ps with
+  171 ps of skew, from 743 ps and 286 ps. The latest registers are the range
+  checkers' gated bounds, and the earliest the best-of-four registers. The
+  bank's own tree takes 340.6 ps from its pin; its leaves still reach
+  143 ps of slew at TT against 60 ps, and its port registers stand up to
+  53 ps from their mean against 42 ps.
+- Port budgets. Inputs take 614 to 640 ps of the 520 ps budget and outputs
+  597 to 607 ps of 560 ps, in all four placements.
+- Routing. The bank's route is clean but for 3 markers. The top's detailed
+  route stops after four iterations and keeps 877 markers and 79 LVS
+  shorts in the spine's south end and at the AXI registers.
+- Static drop. 1.87% in the bank against its 0.4% share, worst at clock
+  buffers stacked at the channels' edges, where the M2 rails are fed from
+  M5 straps 5.4 um apart through single-cut stacks. The top's 0.96% meets
+  its 1.6%; it read 12.6% while each bank's supply pins were single
+  full-width shapes, into whose centres the drop analysis feeds a block's
+  current.
+- Slew. 176 pins over the limit at the top, worst at the inputs of the AXI
+  and sensor clock muxes and the divider's clock gate; 47 in the bank.
+- The top's DRC and its recorded sign-off row. The deck runs in 601 windows
+  over the top and was started apart from the other checks; the row in
+  `runs/signoff.csv` needs a whole run.
 
 ## Building and testing
 
