@@ -583,3 +583,14 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`own_checks`
+   * - top-drc-1
+     - ``ember_pcl``
+     - 75c6ed9
+     - sign-off, DRC alone
+     - \-
+     - \-
+     - \-
+     - \-
+     - 109 (deck, 601 of 3,002 windows)
+     - \-
+     - :doc:`top_routing`

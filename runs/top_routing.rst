@@ -156,3 +156,25 @@ of its full-width M6 pins; with the pins in segments the top's grid drops
 branches), mutants (96.7% and 100%), power (637 mW, 633 mW of it in the
 banks' views), the grid, placement, macros, structure, crossings and the
 SDC checks pass.
+
+The deck ran apart, in its own folder, on 601 of the die's 3,002 windows
+(top-drc-1, 47 minutes on 14 workers; a first start on 5 workers was
+stopped after 15 windows):
+
+.. code-block:: text
+
+   OPEN  drc          3 of 12 items passed, 2830 s
+   fail rule/M2.S.6: 1 of 'Min. corner-to-corner spacing between two M2 : 20nm'
+   fail rule/M4.AUX.3: 14 of 'M4 may not bend'
+   fail rule/M4.S.1: 10 of 'Min. vertical spacing between M4 : 24nm'
+   fail rule/M4.S.2: 56 of 'Min. horizontal spacing between M4 : 40nm'
+   fail rule/M5.S.2: 12 of 'Min. vertical spacing between M5 : 40nm'
+   fail rule/M6.S.2: 4 of 'Min. horizontal spacing between M6 : 40nm'
+   fail rule/V4.S.1-2-3: 8 of 'Min. spacing between V4 : 33nm'
+   fail rule/V5.S.1-2-3: 3 of 'Min. spacing between V5 : 33nm'
+   fail rule/V6.S.1-2-3: 1 of 'Min. spacing between V6 : 45nm'
+
+All markers but one lie between x 384 and 407 um and y 11 and 20 um, in the
+spine's south end, where the range checkers and their 80 clock gates sit
+and the router's markers gather; the other is at the AXI registers
+(397.4, 256.3 um). The GDS holds every wire, via and cell of the database.

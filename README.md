@@ -20,7 +20,8 @@ The design is **not signed off**. Both levels have been taken through clock
 trees, routing and GDS twice. In the second pass the bank's detailed route
 converged (3 router markers, its DRC and LVS pass) and the top's was again
 stopped after four iterations. The sign-off command has been run whole on
-the bank, and on the top with its DRC in a run of its own, so that every
+the bank, and on the top with its DRC in a run of its own (top-signoff-2,
+top-drc-1), so that every
 remaining miss is known; they are listed below and in `signoff/pending`.
 
 The RTL is frozen at commit c3dd035 (the last RTL change, in the best-of-four
@@ -51,7 +52,7 @@ The top's line and branch counts are from commit 0976e21 (coverage-1).
 | Bank clock at SS | insertion 595 ps, skew 100 ps | mean arrival 340.6 ps after the pin, skew 111.3 ps; port registers 53.3 ps from the mean against 42 | bank-signoff-3 |
 | Top setup and hold, extracted, bank views | no violation | setup -53.0 ps at SS; hold -110.0 ps at SS in shift, -48.5 ps at FF | top-signoff-2 |
 | Top routing and LVS | clean | 877 router markers, 79 LVS shorts, in the spine | top-signoff-2 |
-| Top DRC | clean | not finished when this was written | top-signoff-2 |
+| Top DRC | clean | 109 markers in 9 rules on 601 of 3,002 windows, in the spine's south end | top-drc-1 |
 | Top static IR drop at SS, bump map | 1.6% | 0.96% | top-signoff-2 |
 | Top routed cell area, die | | 1,907 um2 (6,685 logic cells); die 788.94 x 370.44 um | top-signoff-2 |
 | Flat timing, both levels, extracted | no violation | func setup -210.0 ps at SS (spine key register to a bank's key register), hold -82.3 ps at SS and -56.3 ps at FF | flat-2 |
@@ -98,9 +99,9 @@ figure, and the project's own checks have keys without a colon there.
   current.
 - Slew. 176 pins over the limit at the top, worst at the inputs of the AXI
   and sensor clock muxes and the divider's clock gate; 47 in the bank.
-- The top's DRC and its recorded sign-off row. The deck runs in 601 windows
-  over the top and was started apart from the other checks; the row in
-  `runs/signoff.csv` needs a whole run.
+- The top's DRC: 109 markers of the deck, at the router's markers in the
+  spine's south end (top-drc-1, run apart from the other checks). The
+  top's row in `runs/signoff.csv` needs a whole run, which was not made.
 
 ## Building and testing
 
