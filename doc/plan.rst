@@ -456,9 +456,15 @@ a buffer at the clock port to each bank's clock pin. The north banks' pins
 lie 188 um further away, so the south branches carry delay buffers to match
 them, and the four pins see the clock at about 300 ps. The spine's own tree
 is built below a chain of delay buffers at the port that brings its core
-registers to the banks' registers, about 635 ps at SS. This is over the
-595 ps insertion limit, because a bank's tree alone takes more than half of
-it. The skew limit is 100 ps flat across both levels.
+registers to the banks' registers. A stage of its own after the tree
+measures both in a fresh session, with the routed bank's own mean clock
+arrival (340.6 ps after its pin), and takes buffers out of the chain until
+they meet: on the routed top the spine's core registers come at a mean of
+543.5 ps at SS (top-signoff-2). Each of the spine's clock gates hangs on
+the earlier net of the spine's tree that brings its registers nearest the
+core mean. Flat insertion is 635.4 ps, over the 595 ps limit, at the range
+checkers' gated bounds, with 170.9 ps of skew (flat-2). The skew limit is
+100 ps flat across both levels.
 ``clk_axi`` is every other ``clk_core`` pulse passed by a clock gate, which
 the divider's phase register enables. Its rising edges are therefore
 ``clk_core`` edges, it is high for half a core cycle (25% duty cycle), and
