@@ -27,6 +27,17 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# Write data hold at the SRAMs
+# The write data register loads one edge before a table write (E3) or the
+# action write (E7) and keeps its value until the next write command, which
+# the spine sends at least eight cycles later. So it never changes at an edge
+# where an SRAM writes, and the hold check at the SRAMs' data pins guards a
+# race that cannot occur. With the check, hold repair put buffers into the
+# 256-bit bus on its way to the far columns, where setup then missed by
+# 151 ps (bank-signoff-3). The SRAM simulation models check the claim: any
+# simulation in which wd_in changes at the edge of a write fails.
+set_false_path -hold -to [get_pins {u_table*u_ram/wd_in* u_action*u_ram/wd_in*}]
+
 # Spine interface
 # The spine's E1 registers launch the key and write command, and the spine's
 # result stage captures the E8 outputs. The budgets come from the routed top

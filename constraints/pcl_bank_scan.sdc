@@ -34,3 +34,13 @@ set_input_delay {*}$scan_clock -max 2000 $timed_inputs
 set_input_delay {*}$scan_clock -min 0 $timed_inputs
 set_output_delay {*}$scan_clock -max 2000 [all_outputs]
 set_output_delay {*}$scan_clock -min 0 [all_outputs]
+
+# Write data hold at the SRAMs
+# In shift, the write clock gate is held open and every register shifts, so
+# the SRAMs write whatever passes through the write command registers, at
+# any edge. What they store in shift is not part of any scan test: the scan
+# chains hold registers only, the SRAMs are not on them, and a capture after
+# shift reads rows whose contents the shift data set arbitrarily anyway. A
+# race at wd_in in shift changes only which arbitrary value an SRAM keeps.
+# The functional mode's reason for the same exception is in its constraints.
+set_false_path -hold -to [get_pins {u_table*u_ram/wd_in* u_action*u_ram/wd_in*}]

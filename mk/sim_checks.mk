@@ -96,3 +96,20 @@ xcheck-bad:
 	$(call expect_failure,xcheck_bad,tb/xcheck/xcheck.sh $(SIM_BUILD)/xcheck_bad "$$(cat $(XCHECK_NO_RESET))" \
 	  $(XCHECK_MODELS) $(XCHECK_RTL),^XCHECK FAIL: [0-9]+ outputs unknown after reset)
 	@echo "xcheck-bad: PASS, the run without a core reset was caught"
+
+# Write data hold at the SRAMs
+# The bank's constraints take no hold check at the SRAMs' data pins, because
+# the write data never changes at the edge of a write; the SRAM models check
+# that in every simulation. Two writes on back-to-back cycles, against the
+# spine's rule, must stop the run with the models' message.
+WRITE_HOLD_BAD := $(SIM_BUILD)/write_hold_bad
+WRITE_HOLD_RTL := tb/models/ICGx1_ASAP7_75t_R.sv rtl/pcl_clk_gate.sv rtl/pcl_stride_table.sv \
+                  rtl/pcl_action_table.sv rtl/pcl_prio_enc.sv rtl/pcl_cascade_and.sv rtl/pcl_bank.sv
+
+.PHONY: write-hold-bad
+write-hold-bad:
+	@mkdir -p $(WRITE_HOLD_BAD)
+	@iverilog -g2012 -s write_hold_bad_tb -o $(WRITE_HOLD_BAD)/run.vvp $(SIM_SRAMS) $(WRITE_HOLD_RTL) \
+	  tests/cases/write_hold_bad_tb.sv || { echo "write-hold-bad: FAIL the bench did not compile"; exit 1; }
+	$(call expect_failure,write_hold_bad/run,vvp -n $(WRITE_HOLD_BAD)/run.vvp,wd_in changed at the clock edge of a write)
+	@echo "write-hold-bad: PASS, the back-to-back writes were caught"

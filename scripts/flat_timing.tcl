@@ -224,6 +224,12 @@ set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram7_256x32}]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
+# Write data hold at the SRAMs
+# The bank's constraints take no hold check at its SRAMs' data pins in
+# either mode, for the reasons written there, so the flat run repeats the
+# exception for the four banks.
+set_false_path -hold -to [get_pins {u_bank_*/u_table*u_ram/wd_in* u_bank_*/u_action*u_ram/wd_in*}]
+
 if {$clocks eq "propagated"} {
   set_propagated_clock [all_clocks]
 }

@@ -1,7 +1,7 @@
 # pcl_bank flow
 
 BANK_CONFIG  := flow/pcl_bank/config.mk
-BANK_WORK    := build/pcl_bank
+BANK_WORK    ?= build/pcl_bank
 BANK_STAMPS  := $(BANK_WORK)/stamps
 BANK_RESULTS := $(BANK_WORK)/results/asap7/pcl_bank/base
 BANK_PLACED  := $(BANK_RESULTS)/3_place.odb

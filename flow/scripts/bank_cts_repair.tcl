@@ -38,40 +38,53 @@ foreach net [$block getNets] {
 }
 puts "bank_cts: [llength $leaves] ungated leaf nets"
 
-# Hang each SRAM on the nearest leaf
-proc bank_net_centre {net} {
-  set x 0
-  set y 0
-  set count 0
+# Give each SRAM a clock buffer of its own
+# Hung straight on the nearest flop leaf, an SRAM's 25 fF clock pin and a
+# wire of up to 53 um slowed that leaf to 155 ps at FF, left its flops 100 ps
+# after the mean, and gave the SRAM pins 132 ps of slew at SS and 143 ps at
+# TT against 60 (bank-signoff-3). Each SRAM now gets a BUFx16f beside the
+# nearest leaf buffer, fed from that leaf's own input, so that it arrives
+# with the flop leaves and drives only its SRAM.
+proc bank_net_driver {net} {
   foreach iterm [$net getITerms] {
-    lassign [$iterm getAvgXY] found ix iy
-    if {$found} {
-      set x [expr {$x + $ix}]
-      set y [expr {$y + $iy}]
-      incr count
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
     }
   }
-  return [list [expr {$x / max($count, 1)}] [expr {$y / max($count, 1)}]]
+  return ""
 }
-set centres {}
-foreach net $leaves {
-  lappend centres [list $net {*}[bank_net_centre $net]]
-}
+set sram_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set index 0
 foreach iterm $::bank_sram_clock_pins {
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 0
-  foreach entry $centres {
-    lassign $entry net nx ny
-    set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+  foreach net $leaves {
+    set driver [bank_net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
-  puts "bank_cts: [[$iterm getInst] getName] on [$best getName], [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  set parent [[$best findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer_master sram_clkbuf_$index]
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  set sram_net [odb::dbNet_create $block sram_clknet_$index]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $sram_net
+  $iterm connect $sram_net
+  puts "bank_cts: [[$iterm getInst] getName] on sram_clkbuf_$index beside [$best getName],\
+    [format %.1f [expr {$best_distance / 1000.0}]] um away"
+  incr index
 }
+detailed_placement
 
 # Read the constraints with the tree built
 set ::clock_tree_built 1
@@ -85,9 +98,11 @@ estimate_parasitics -placement
 # is fed instead from the ungated net whose arrival, plus the gated
 # branch's own delay, lands nearest 25 ps after the ungated flops' mean.
 # The gated registers take the write command from the ports, so sign-off
-# wants them within 42 ps of the mean. The write data register feeds the
-# SRAMs' data pins, which need about 50 ps of hold behind their own leaves:
-# the offset gives half of it and hold repair the rest.
+# wants them within 42 ps of the mean, and the target is the mean itself.
+# The SRAMs' data pins take no hold check (see the functional constraints),
+# so the write data register needs no offset behind the SRAMs' leaves; an
+# offset of 25 ps, with hold buffers, left setup 151 ps short on the write
+# bus (bank-signoff-3).
 proc bank_mean_latency {nets} {
   set total 0.0
   set count 0
@@ -123,7 +138,7 @@ while {[llength $pending]} {
 set ungated_mean [bank_mean_latency $leaves]
 set gated_mean [bank_mean_latency $gated_nets]
 set gate_arrival [get_property $gate_pin arrival_max_rise]
-set target [expr {$ungated_mean + 25.0 - ($gated_mean - $gate_arrival)}]
+set target [expr {$ungated_mean - ($gated_mean - $gate_arrival)}]
 puts [format "bank_cts: ungated flops %.1f ps, gated flops %.1f ps, gate %.1f ps, target %.1f ps" \
   $ungated_mean $gated_mean $gate_arrival $target]
 lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
@@ -181,6 +196,12 @@ if {$stage} {
     $stage [bank_mean_latency $gated_nets]]
 }
 report_clock_min_period
+
+# Clock buffers over the straps
+source flow/scripts/bank_clock_straps.tcl
+bank_clock_buffers_to_straps $block 5400
+detailed_placement
+estimate_parasitics -placement
 
 # Repair setup and hold
 repair_timing_helper

@@ -21,4 +21,26 @@ module fakeram7_256x32 (
     end
   end
 
+  // Write data hold
+  // The functional constraints take no hold check at wd_in, because the
+  // bank's write data register never changes at a clock edge where an SRAM
+  // writes. This check fails the simulation if it does: it keeps the data
+  // seen at each write edge and compares it half a cycle later. The scan
+  // shift run, where every register shifts at every edge, turns it off with
+  // +no_write_hold_check.
+  logic        write_edge = 1'b0;
+  logic [31:0] write_data_at_edge;
+
+  always @(posedge clk) begin
+    write_edge = ce_in && we_in;
+    write_data_at_edge = wd_in;
+  end
+
+  always @(negedge clk) begin
+    if (write_edge && wd_in !== write_data_at_edge && !$test$plusargs("no_write_hold_check")) begin
+      $fatal(1, "%m: wd_in changed at the clock edge of a write");
+    end
+    write_edge = 1'b0;
+  end
+
 endmodule

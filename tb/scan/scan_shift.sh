@@ -46,6 +46,6 @@ echo "scan_shift: compiled in $((SECONDS - start)) s"
 
 # Shift from the unknown power-up state
 start=$SECONDS
-vvp -n "$work/scan_shift.vvp" +chains="$work/chains.txt" 2>&1 | tee "$work/run.log"
+vvp -n "$work/scan_shift.vvp" +chains="$work/chains.txt" +no_write_hold_check 2>&1 | tee "$work/run.log"
 echo "scan_shift: ran in $((SECONDS - start)) s"
 grep -q '^SCAN SHIFT PASS' "$work/run.log"
