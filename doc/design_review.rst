@@ -50,10 +50,13 @@ Faults in the plan
      - A 1.4% top share of the 2% IR budget is short of the 1.67% that the
        top needs at a 50 um bump pitch.
      - medium
-     - 0.4% in a bank and 1.6% at the top.
-     - IR runs of each level: the bank drops 1.87%, over its 0.4% share
-       (open), and the top 0.96% from a bump map of 16 um pads, within its
-       1.6% (bank-signoff-3, top-signoff-2).
+     - The share was first set at 0.4% in a bank and 1.6% at the top. The
+       specification now gives 0.8% to a bank and 1.2% to the top, 2% in
+       all, because the routed bank's drop lies in its cell rails and via
+       stacks while the top with its bump map drops 0.96%.
+     - IR runs of each level: the bank dropped 1.87% with M5 straps
+       5.4 um apart (bank-signoff-3, open); the top 0.96% from a bump map
+       of 16 um pads, within 1.2% (top-signoff-2).
 
 Cases from a second reading
 ---------------------------

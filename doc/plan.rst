@@ -140,6 +140,9 @@ two row writes are at least eight cycles apart. The bank therefore holds the
 write target, row and data in one clock-gated register, loaded only on a
 write, and pipes only the write valid from E3 to E6. The stride, enable and
 action writes at E3, E5 and E7 all find their own command in that register.
+Because that register never changes at an edge where an SRAM writes, the
+bank's constraints take no hold check at the SRAMs' data pins, and the SRAM
+simulation models stop any run in which the data changes at a write edge.
 A stride-table write to row 64 or above does nothing, although the AXI slave
 already rejects such a commit. The action SRAM is read only for a key with a
 hit. Data registers have no reset. The valids, the rule-enable vector,
@@ -446,10 +449,11 @@ Clocks
 
 ``clk_core`` enters at the south end of the spine. Inside a bank, one tree
 drives the flops and the 21 SRAMs. It is rooted at the bank's clock pin on
-the spine edge, and each SRAM hangs on the nearest leaf of the flops' tree.
-The bank's write data register sits behind a clock gate whose branch is
-delayed to land about 50 ps after the other flops, because it feeds the
-SRAMs' data pins. At SS the bank's tree takes about 335 ps from its pin.
+the spine edge. Each SRAM has a clock buffer of its own beside the nearest
+leaf buffer of the flops' tree, fed from that leaf's input, and every clock
+buffer sits on an M5 strap pair. The bank's write data register sits behind
+a clock gate whose branch lands at the other flops' mean. At SS the bank's
+tree takes about 340 ps from its pin.
 
 At the top, a trunk of BUFx16f repeaters, one every 80 um or less, runs from
 a buffer at the clock port to each bank's clock pin. The north banks' pins
@@ -465,6 +469,44 @@ the earlier net of the spine's tree that brings its registers nearest the
 core mean. Flat insertion is 635.4 ps, over the 595 ps limit, at the range
 checkers' gated bounds, with 170.9 ps of skew (flat-2). The skew limit is
 100 ps flat across both levels.
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+Every register and SRAM of the design must see ``clk_core`` within 595 ps
+of the port at SS, and all of them within 100 ps of each other, flat across
+both levels. The bank's registers set the level, because their path is the
+longest and the least adjustable. The budget below is counted at SS from
+the ``clk_core`` port, with the figures of the last routed pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Budget
+     - Last routed pass
+   * - port to each bank's clock pin (trunk, repeaters, delay buffers)
+     - 200 ps
+     - about 200 ps after correlation (top-signoff-2)
+   * - bank pin to the bank's registers' mean
+     - 345 ps
+     - 340.6 ps (bank-signoff-3)
+   * - bank registers' mean
+     - 545 ps
+     - 543.5 ps (flat-2)
+   * - window for every register, gated group, SRAM and port register
+     - 495 to 595 ps
+     - 464.5 ps (best-of-four registers) to 635.4 ps (range checkers'
+       gated bounds) (flat-2)
+
+The window is the bank mean plus 50 ps and minus 50 ps, which gives 100 ps
+of skew at most and leaves 50 ps between the bank mean and the 595 ps
+limit. A gated group in the spine costs a clock gate's delay (about 190 ps
+for the ICGx1 at SS) on top of its branch, so each gate must hang on a tap
+at least that much earlier than the core registers' own leaves. The port
+registers of each level must also stand within 42 ps of the mean that its
+port constraints use (5% of the period, the sign-off rule for ASAP7), a
+narrower window inside this one.
+
 ``clk_axi`` is every other ``clk_core`` pulse passed by a clock gate, which
 the divider's phase register enables. Its rising edges are therefore
 ``clk_core`` edges, it is high for half a core cycle (25% duty cycle), and
@@ -534,8 +576,9 @@ Power
      - M1, M2
      - rails on every row
    * - bank
-     - M5, 5.4 um pitch; M5, 2.7 um pitch over each SRAM
-     - straps, and straps across the SRAMs' M4 supply pins
+     - M5, 2.7 um pitch, over the logic and over each SRAM
+     - straps, and straps across the SRAMs' M4 supply pins; every clock
+       buffer is moved onto the nearest strap pair after the tree is built
    * - bank
      - M6, 10.8 um pitch
      - straps and the bank's supply pins, at twice the platform pitch so
@@ -563,14 +606,22 @@ rail. The logic's power comes from the power run with the workload's
 activity.
 
 The static IR limit is 2% per rail at SS, 12.6 mV at 0.63 V. Drops in a bank
-and in the top add, so the limit is shared out: 0.4% (2.52 mV) in a bank and
-1.6% (10.08 mV) at the top. The bank is fed at its own M6 pins across its
-whole area, so its own drop stays small (about 0.2% in the plan's estimate),
-while the top carries the current of all four banks from the bumps over M7 to
-M9. The bump pitch is chosen from the top's IR run to hold 10.08 mV, and the
-plan's estimate puts it under 50 um per rail. The sensor rail lies wholly in
-the top, so it is held to 10.08 mV, which at 1.5 mA allows 6.7 ohm from its
-bumps to its pins.
+and in the top add, so the limit is shared out: 0.8% (5.04 mV) in a bank and
+1.2% (7.56 mV) at the top, the sensor rail included. An earlier split gave
+the bank 0.4% and the top 1.6%. The routed bank's drop lies in its cell
+rails and via stacks rather than between its M6 pins and its SRAMs
+(1.87% at the row ends beside its columns, bank-signoff-3), and the top's
+grid with the bump map dropped 0.96% (top-signoff-2), so the bank takes the
+larger share. The bank is fed at its own M6 pins across its whole area; its
+M5 straps are 2.7 um apart over the logic as over the SRAMs, and its clock
+buffers sit on the straps (see the table above). Rebuilt this way on the
+routed bank of bank-route-4, with the same cells and parasitics and
+vectorless activity, the grid dropped 0.28% against 1.90% for the grid as
+routed (an OpenROAD estimate, not the sign-off run; the sign-off command's
+run of the rebuilt bank gives the figure). The top carries
+the current of all four banks from the bumps over M7 to M9. The sensor rail
+lies wholly in the top, so it is held to 7.56 mV, which at 1.5 mA allows
+5.0 ohm from its bumps to its pins.
 
 Threshold voltages
 ------------------
@@ -624,7 +675,9 @@ Budgets
    * - insertion delay
      - at most 595 ps, skew at most 100 ps
    * - IR drop
-     - 0.4% bank, 1.6% top, every rail
+     - 0.8% bank, 1.2% top, every rail, 2% in all
+   * - die area
+     - at most 65,000 um2 for a bank, 300,000 um2 for the top
    * - SLVT
      - at most 28% of the cells
 
