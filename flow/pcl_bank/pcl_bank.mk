@@ -101,9 +101,20 @@ $(eval $(call flow_stage,$(BANK_STAMPS),grt,\
 $(eval $(call flow_stage,$(BANK_STAMPS),route,\
   $$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt,,$$(BANK_ROUTE_SETTINGS)))
 
+# Post-route ECO
+# Threshold-voltage swaps on the routed database, kept only when a fresh
+# session times the result better (flow/scripts/route_eco.tcl).
+BANK_ECO_VARS := ECO_PASSES=3 ECO_SETUP_GUARD=10 ECO_SLVT_SHARE=0.05
+$(eval $(call flow_stage,$(BANK_STAMPS),route_eco,\
+  rm -f $(BANK_RESULTS)/5_4_route_eco.done && \
+  $$(BANK_ORFS) run RUN_SCRIPT=flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco $(BANK_ECO_VARS) && \
+  $$(BANK_ORFS) run RUN_SCRIPT=flow/scripts/route_eco_check.tcl RUN_LOG_NAME_STEM=5_4_route_eco_check && \
+  test -f $(BANK_RESULTS)/5_4_route_eco.done,route,\
+  flow/scripts/route_eco.tcl flow/scripts/route_eco_check.tcl,echo $(BANK_ECO_VARS)))
+
 # Final database, report and GDS
 $(eval $(call flow_stage,$(BANK_STAMPS),final,\
-  $$(BANK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,route,\
+  $$(BANK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,route_eco,\
   flow/scripts/final_names.tcl,\
   $$(BANK_FINAL_SETTINGS)))
 
@@ -121,7 +132,7 @@ $(eval $(call flow_stage,$(BANK_STAMPS),views,\
   done,final,\
   flow/scripts/block_views.tcl constraints/pcl_bank_func.sdc,true))
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-views bank-check \
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-route-eco bank-final bank-views bank-check \
         bank-check-bad bank-picture
 bank-synth: $(BANK_STAMPS)/synth.done
 bank-floorplan: $(BANK_STAMPS)/pdn.done
@@ -129,6 +140,7 @@ bank-place: $(BANK_STAMPS)/place_detail.done
 bank-cts: $(BANK_STAMPS)/cts.done
 bank-grt: $(BANK_STAMPS)/grt.done
 bank-route: $(BANK_STAMPS)/route.done
+bank-route-eco: $(BANK_STAMPS)/route_eco.done
 bank-final: $(BANK_STAMPS)/final.done
 bank-views: $(BANK_STAMPS)/views.done
 
