@@ -24,3 +24,14 @@ set_clock_groups -physically_exclusive \
 set shift_clock [at_mean_arrival clk_scan]
 set_input_delay {*}$shift_clock -max 2000 [get_ports scan_en]
 set_input_delay {*}$shift_clock -min 0 [get_ports scan_en]
+
+# AXI output hold in the flow
+# The flow times the slow and fast corners in one session, and there the
+# forwarded clock's path to clk_axi_out takes the slow corner's delays in
+# the fast corner's hold check (its clock gate read 342 ps against 242 ps on
+# the launching side), so every AXI output read about 220 ps short of hold
+# and repair stopped on them. Timed a corner to a session, as sign-off
+# does, they met hold by 106 ps (top-signoff-2). The flow leaves their hold
+# to sign-off; setup stays timed.
+set_false_path -hold -to [get_ports {axi_awready axi_wready axi_bvalid axi_bresp[*] axi_arready axi_rvalid
+  axi_rdata[*] axi_rresp[*]}]
