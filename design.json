@@ -76,7 +76,8 @@
       "+test=axi_reset_response",
       "+test=axi_protocol",
       "+test=sensor",
-      "+test=sweep"
+      "+test=sweep",
+      "+test=bank_direct"
     ]
   },
   "spec": "doc/plan.rst",

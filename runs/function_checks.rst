@@ -77,3 +77,63 @@ With the sweep run in, coverage at the top level (coverage-1) read:
    branches: 100 % (at least 90), 123 of 123 covered
 
 Not run: gate-level simulation, and coverage at the bank level.
+
+Bank-level case and the sensor's sample count (function-3)
+-----------------------------------------------------------
+
+The bench gained a run of its own at bank level, ``+test=bank_direct``. One
+more ``pcl_bank`` sits in the bench beside the top, clocked only in that
+run, with ``scan_en`` low, and the reference model keeps a fifth bank for
+it. The run writes rows 64 to 255 of all 20 tables and shows by lookups
+that no table changed, and follows each enable, action and stride write
+with seven cycles in which the write inputs change while ``in_wr_valid`` is
+low, and shows that each write stored its own data. The sensor run now
+counts what reaches the sensor's pins (a sample count and a count of each
+setting in its simulation model): after each of 12 AXI resets at 2 to 35
+cycles into a settings transfer, the cancelled write reaches the sensor at
+most once and the new write exactly once. The repeated blocks of the runs
+became shared tasks.
+
+Each new check was seen to fail once on a bad input, in scratch copies of
+the RTL or the model that were not kept:
+
+.. code-block:: text
+
+   ERROR cycle 1424: the sensor write after the AXI reset reached the sensor 0 times, not once
+   ERROR cycle 1370: the cancelled sensor write reached the sensor 2 times
+   ERROR cycle 618: one sample: 7 samples reached the sensor, expected 1
+   ERROR cycle 812: bank: key 483aff566b3ba08b3a9df4776efb08: got hit 1 rule 77 priority 2206 action 0x6fa9c, expected hit 1 rule 255 priority 2197 action 0xdaa10
+   ERROR cycle 628: bank: key 4113f3b722072dfd8d9d7724800459: got hit 0 rule 0 ..., expected hit 1 rule 11 priority 2842 action 0x89b47
+
+The last two are the sign-off command's mutant 5 (the write clock gate's
+test enable) and mutant 94 (the stride-row check stuck at 1) replayed.
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 380 s
+   PASS  bench        15 of 15 items passed, 386 s
+   PASS  mutants      2 of 2 items passed, 675 s
+
+.. list-table:: Mutants caught at the bank (function-3, ``make function-bank``)
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - All (bar 85%)
+     - 93.3% (28 of 30)
+     - 100% (30 of 30)
+   * - Control (bar 70%)
+     - 75% (15 of 20)
+     - 80% (16 of 20)
+   * - Bank lines and branches
+     - not run
+     - 100% of 89 lines and 15 branches
+
+Four control mutants survive. Mutant 92 holds the action SRAM's lookup
+enable at 1, and mutants 97, 105 and 108 hold a stride table's chip
+enable at 1. Each only adds SRAM reads on idle cycles, which no port shows.
+No assertion on the SRAMs' enables was added: the design plan states only
+that the action SRAM is read for a key with a hit, and an assertion inside
+the bank would break the sign-off rule that the bench observes the design
+at its ports. They stay listed as weaknesses of the bench.

@@ -9,6 +9,8 @@ module ember_pcl_tb;
   localparam int IMAGE_DEPTH = 4096;
   localparam int COMMIT_CYCLES = 8;
   localparam int WINDOW_CYCLES = 2000;
+  localparam int DIRECT_BANK = BANKS;
+  localparam int MODEL_BANKS = BANKS + 1;
 
   // Clocks and ports
   real period_ns = 0.84;
@@ -55,6 +57,45 @@ module ember_pcl_tb;
   logic [1:0] axi_rresp;
 
   ember_pcl dut (.*);
+
+  // Bank driven by the bench
+  logic bank_clock_on = 1'b0;
+  logic bank_clk;
+  logic bank_rst_n = 1'b0;
+  logic bank_key_valid = 1'b0;
+  logic [119:0] bank_key = '0;
+  logic bank_wr_valid = 1'b0;
+  logic [4:0] bank_wr_target = '0;
+  logic [7:0] bank_wr_row = '0;
+  logic [255:0] bank_wr_data = '0;
+  logic [3:0] bank_scan_out;
+  logic bank_out_valid;
+  logic bank_out_hit;
+  logic [7:0] bank_out_index;
+  logic [11:0] bank_out_priority;
+  logic [19:0] bank_out_action;
+
+  // Clock the bank only in its own run, to keep the other runs fast
+  assign bank_clk = clk_core & bank_clock_on;
+
+  pcl_bank u_bank (
+    .clk_core     (bank_clk),
+    .rst_n        (bank_rst_n),
+    .scan_en      (1'b0),
+    .scan_in      (4'd0),
+    .scan_out     (bank_scan_out),
+    .in_key_valid (bank_key_valid),
+    .in_key       (bank_key),
+    .in_wr_valid  (bank_wr_valid),
+    .in_wr_target (bank_wr_target),
+    .in_wr_row    (bank_wr_row),
+    .in_wr_data   (bank_wr_data),
+    .out_valid    (bank_out_valid),
+    .out_hit      (bank_out_hit),
+    .out_index    (bank_out_index),
+    .out_priority (bank_out_priority),
+    .out_action   (bank_out_action)
+  );
 
   // Run control
   string test_name = "workload";
@@ -104,11 +145,12 @@ module ember_pcl_tb;
 
   // Reference model
 
-  logic [255:0] table_row [BANKS][TABLES][ROWS];
-  bit table_loaded [BANKS][TABLES][ROWS];
-  logic [31:0] action_word [BANKS][RULES];
-  bit action_loaded [BANKS][RULES];
-  logic [255:0] rule_enable [BANKS];
+  // The last bank is the one that the bench drives itself
+  logic [255:0] table_row [MODEL_BANKS][TABLES][ROWS];
+  bit table_loaded [MODEL_BANKS][TABLES][ROWS];
+  logic [31:0] action_word [MODEL_BANKS][RULES];
+  bit action_loaded [MODEL_BANKS][RULES];
+  logic [255:0] rule_enable [MODEL_BANKS];
 
   // Lookup configuration versions, in the order they were written
   lookup_config_t versions[$];
@@ -144,7 +186,7 @@ module ember_pcl_tb;
   int unsigned temperature_unknown_until = 0;
 
   function automatic void model_clear();
-    for (int bank = 0; bank < BANKS; bank++) begin
+    for (int bank = 0; bank < MODEL_BANKS; bank++) begin
       rule_enable[bank] = '0;
       for (int table_number = 0; table_number < TABLES; table_number++) begin
         for (int row = 0; row < ROWS; row++) begin
@@ -254,10 +296,13 @@ module ember_pcl_tb;
     return 1'b0;
   endfunction
 
-  function automatic void apply_row(logic [1:0] bank, logic [4:0] target, logic [7:0] row, logic [255:0] data);
+  function automatic void apply_row(int bank, logic [4:0] target, logic [7:0] row, logic [255:0] data);
     if (target < TABLES) begin
-      table_row[bank][target][row[5:0]] = data;
-      table_loaded[bank][target][row[5:0]] = 1'b1;
+      // Drop stride rows 64 and above
+      if (row < ROWS) begin
+        table_row[bank][target][row[5:0]] = data;
+        table_loaded[bank][target][row[5:0]] = 1'b1;
+      end
     end else if (target == TARGET_ACTION) begin
       action_word[bank][row] = data[31:0];
       action_loaded[bank][row] = 1'b1;
@@ -1009,12 +1054,33 @@ module ember_pcl_tb;
     while (commit_pending || (commit_recent && cycle <= commit_cycle + COMMIT_CYCLES)) step();
   endtask
 
+  task automatic wait_rows_written();
+    wait_axi_idle();
+    wait_commit_done();
+  endtask
+
   task automatic read_expect(logic [11:0] address, logic [31:0] value, string label);
     AxiOp op = axi_read(address, 0, label);
     wait_op(op);
     if (op.done && op.read_data !== value)
       error($sformatf("%s: read %h from 0x%03h, expected %h", label, op.read_data, address, value));
   endtask
+
+  task automatic wait_accepted(AxiOp op);
+    while (!op.accepted) step();
+  endtask
+
+  // Wait until the slave raises the transfer's response
+  task automatic wait_response(AxiOp op);
+    while (op.valid_edges == 0) step();
+  endtask
+
+  function automatic void read_checkers(string when);
+    for (int number = 0; number < CHECKERS; number++) begin
+      void'(axi_read(ADDR_CHECK + 12'(8 * number), 0, {"CHECK_BOUNDS", when}));
+      void'(axi_read(ADDR_CHECK + 12'(8 * number + 4), 0, {"CHECK_CTRL", when}));
+    end
+  endfunction
 
   // AW before W, together or after, by up to two cycles
   function automatic int random_lag();
@@ -1085,8 +1151,7 @@ module ember_pcl_tb;
         end
       end
     end
-    wait_axi_idle();
-    wait_commit_done();
+    wait_rows_written();
   endtask
 
   task automatic load_image();
@@ -1095,8 +1160,7 @@ module ember_pcl_tb;
       if (command[31:28] == 4'h2) void'(axi_write(command[11:0], image_data[index][31:0], 4'hF, 0, 0, "image register"));
       else queue_row(command[9:8], command[4:0], command[23:16], image_data[index]);
     end
-    wait_axi_idle();
-    wait_commit_done();
+    wait_rows_written();
     note($sformatf("image loaded, %0d row writes", slot_count));
   endtask
 
@@ -1140,6 +1204,18 @@ module ember_pcl_tb;
     end
   endfunction
 
+  task automatic pulse_core_reset(int cycles);
+    core_reset(1'b1);
+    run(cycles);
+    core_reset(1'b0);
+  endtask
+
+  task automatic pulse_axi_reset(int cycles);
+    axi_reset(1'b1);
+    run(cycles);
+    axi_reset(1'b0);
+  endtask
+
   function automatic void set_droop(bit level);
     pcl_sensor_pkg::droop = level;
     if (sense_rst_n && level != droop_expect) droop_change(level, 2);
@@ -1163,6 +1239,13 @@ module ember_pcl_tb;
     read_expect(ADDR_STATUS, 32'd0, "STATUS after reset");
   endtask
 
+  task automatic start_with_image(string path);
+    start_up();
+    read_image(path);
+    key_percent = 100;
+    load_image();
+  endtask
+
   task automatic poll_sensor_idle(int limit = 400);
     int reads = 0;
     bit busy = 1'b1;
@@ -1179,6 +1262,29 @@ module ember_pcl_tb;
       temperature_value = pcl_sensor_pkg::temperature;
     end
     sense_sampling = 1'b0;
+  endtask
+
+  // Write a sensor register and wait for its transfer to finish
+  task automatic sensor_transfer(logic [11:0] address, logic [31:0] data, logic [3:0] strobe, string label);
+    void'(axi_write(address, data, strobe, 0, 0, label));
+    wait_axi_idle();
+    poll_sensor_idle();
+  endtask
+
+  // Times that the sensor's pins took the settings of a SENSE_CTRL value
+  function automatic int unsigned sensor_loads(logic [31:0] control);
+    return pcl_sensor_pkg::setting_count[{control[0], control[13:8]}];
+  endfunction
+
+  function automatic void check_samples(int unsigned start, int unsigned expected, string what);
+    int unsigned reached = pcl_sensor_pkg::sample_count - start;
+    if (reached != expected) error($sformatf("%s: %0d samples reached the sensor, expected %0d", what, reached, expected));
+  endfunction
+
+  task automatic expect_sense_busy();
+    AxiOp status = axi_read(ADDR_STATUS, 0, "SENSE_BUSY in sensor reset");
+    wait_op(status);
+    if (!status.read_data[2]) error("SENSE_BUSY clear while a transfer waits for the sensor reset");
   endtask
 
   // A pool key that some enabled rule matches, with its bank and rule index
@@ -1207,14 +1313,119 @@ module ember_pcl_tb;
     $finish;
   endtask
 
+  // Slots and result checks of the bench's bank
+
+  localparam int BANK_LATENCY = 6;
+  localparam int WRITE_GAP = 8;
+
+  typedef struct packed {
+    logic [31:0] due;
+    logic [119:0] key;
+    logic hit;
+    logic [7:0] index;
+    logic [31:0] word;
+  } bank_expect_t;
+
+  bank_expect_t bank_expects[$];
+  logic [119:0] bank_probes[$];
+  int bank_probe_next = 0;
+  bit bank_checking = 1'b0;
+  int unsigned bank_results = 0;
+  int unsigned bank_hits = 0;
+
+  function automatic string show_bank_result(logic hit, logic [7:0] index, logic [31:0] word);
+    return $sformatf("hit %0d rule %0d priority %0d action 0x%05h", hit, index, word[31:20], word[19:0]);
+  endfunction
+
+  function automatic void check_bank_result();
+    if (bank_out_valid) begin
+      if (bank_expects.size() == 0 || bank_expects[0].due != cycle) begin
+        error("bank: out_valid with no key due");
+      end else begin
+        bank_expect_t entry = bank_expects.pop_front();
+        bank_results++;
+        if (bank_out_hit) bank_hits++;
+        if (bank_out_hit != entry.hit ||
+            (entry.hit && (bank_out_index != entry.index || {bank_out_priority, bank_out_action} != entry.word)))
+          error($sformatf("bank: key %h: got %s, expected %s", entry.key,
+                          show_bank_result(bank_out_hit, bank_out_index, {bank_out_priority, bank_out_action}),
+                          show_bank_result(entry.hit, entry.index, entry.word)));
+      end
+    end else if (bank_out_hit) begin
+      error("bank: out_hit high while out_valid is low");
+    end
+    while (bank_expects.size() > 0 && bank_expects[0].due <= cycle) begin
+      bank_expect_t entry = bank_expects.pop_front();
+      error($sformatf("bank: no result for key %h by cycle %0d", entry.key, entry.due));
+    end
+  endfunction
+
+  // Read the result register at every falling edge
+  always @(negedge clk_core) begin
+    if (bank_checking) check_bank_result();
+  end
+
+  // The bank takes the key at the next edge (E2), and its result register
+  // (E8) is read at the falling edge six cycles later.
+  function automatic void bank_offer_key(logic [119:0] key);
+    bank_expect_t entry;
+    bit hit;
+    logic [7:0] index;
+    logic [31:0] word;
+    bank_lookup(DIRECT_BANK, key, hit, index, word);
+    entry.due = cycle + 1 + BANK_LATENCY;
+    entry.key = key;
+    entry.hit = hit;
+    entry.index = index;
+    entry.word = word;
+    bank_expects.push_back(entry);
+    bank_key_valid = 1'b1;
+    bank_key = key;
+  endfunction
+
+  task automatic bank_lookups(int slots);
+    repeat (slots) begin
+      bank_key_valid = 1'b0;
+      if (bank_probes.size() > 0) begin
+        bank_offer_key(bank_probes[bank_probe_next]);
+        bank_probe_next = (bank_probe_next + 1) % bank_probes.size();
+      end
+      step();
+    end
+    bank_key_valid = 1'b0;
+  endtask
+
+  // Write one row, then send probe keys in the seven slots before the next
+  // write may come. With scramble set, the write inputs carry another target,
+  // row and data in those slots, which the write register must not take.
+  task automatic bank_write(int target, int row, logic [255:0] data, bit scramble = 1'b0);
+    bank_key_valid = 1'b0;
+    bank_wr_valid = 1'b1;
+    bank_wr_target = 5'(target);
+    bank_wr_row = 8'(row);
+    bank_wr_data = data;
+    apply_row(DIRECT_BANK, 5'(target), 8'(row), data);
+    step();
+    bank_wr_valid = 1'b0;
+    if (scramble) begin
+      bank_wr_target = target == TARGET_ENABLE ? 5'(TARGET_ACTION) : 5'(TARGET_ENABLE);
+      bank_wr_row = ~8'(row);
+      bank_wr_data = ~data;
+    end
+    bank_lookups(WRITE_GAP - 1);
+  endtask
+
+  task automatic bank_drain();
+    bank_key_valid = 1'b0;
+    run(BANK_LATENCY + 2);
+    if (bank_expects.size() != 0) error($sformatf("bank: %0d results never came", bank_expects.size()));
+  endtask
+
   // Tests
 
   task automatic test_workload();
     watchdog_cycles = 40000;
-    start_up();
-    read_image("tests/cases/workload.hex");
-    key_percent = 100;
-    load_image();
+    start_with_image("tests/cases/workload.hex");
     rewrite_every_table();
     rewrite_last_rows();
 
@@ -1243,10 +1454,7 @@ module ember_pcl_tb;
     int word;
 
     watchdog_cycles = 30000;
-    start_up();
-    read_image("tests/cases/basic.hex");
-    key_percent = 100;
-    load_image();
+    start_with_image("tests/cases/basic.hex");
 
     // Offer a key that hits a live rule in most cycles
     find_hit_key(key, bank, index);
@@ -1343,10 +1551,7 @@ module ember_pcl_tb;
     int hits_before;
 
     watchdog_cycles = 30000;
-    start_up();
-    read_image("tests/cases/basic.hex");
-    key_percent = 100;
-    load_image();
+    start_with_image("tests/cases/basic.hex");
     for (int bank = 0; bank < BANKS; bank++) enables[bank] = rule_enable[bank];
 
     for (int round = 0; round < 2; round++) begin
@@ -1370,7 +1575,8 @@ module ember_pcl_tb;
       held_read = axi_read(ADDR_DEFAULT, -1, "read data held");
       held_write = axi_write(ADDR_ROW_DATA + 12'h8, 32'h8765_4321, 4'hF, 0, -1, "response held");
       void'(axi_write(ADDR_ROW_DATA + 12'h4, 32'h1234_5678, 4'hF, 0, 0, "write in flight"));
-      while (held_read.valid_edges == 0 || held_write.valid_edges == 0) step();
+      wait_response(held_read);
+      wait_response(held_write);
 
       wait_result_due(round[0], round == 0);
       note($sformatf("core reset with clk_axi_out %0d", clk_axi_out));
@@ -1385,10 +1591,7 @@ module ember_pcl_tb;
       void'(axi_read(ADDR_ROW_DATA + 12'h4, 0, "ROW_DATA1 after core reset"));
       void'(axi_read(ADDR_ROW_DATA + 12'h8, 0, "ROW_DATA2 after core reset"));
       read_expect(ADDR_DEFAULT, 32'd0, "DEFAULT_ACTION after core reset");
-      for (int number = 0; number < CHECKERS; number++) begin
-        void'(axi_read(ADDR_CHECK + 12'(8 * number), 0, "CHECK_BOUNDS after core reset"));
-        void'(axi_read(ADDR_CHECK + 12'(8 * number + 4), 0, "CHECK_CTRL after core reset"));
-      end
+      read_checkers(" after core reset");
       read_expect(ADDR_STATUS, 32'd0, "STATUS after core reset");
       run(30);
 
@@ -1418,10 +1621,7 @@ module ember_pcl_tb;
     AxiOp commit;
 
     watchdog_cycles = 30000;
-    start_up();
-    read_image("tests/cases/basic.hex");
-    key_percent = 100;
-    load_image();
+    start_with_image("tests/cases/basic.hex");
     find_hit_key(key, bank, index);
     focus_key = key;
     focus_percent = 50;
@@ -1430,9 +1630,7 @@ module ember_pcl_tb;
     for (int word = 0; word < 8; word++) void'(axi_write(ADDR_ROW_DATA + 12'(4 * word), $urandom(), 4'hF, 0, 0, "staging"));
     void'(axi_write(ADDR_ROW_TARGET, 32'h0013_0217, 4'hF, 0, 0, "rejected target"));
     void'(axi_write(ADDR_ROW_COMMIT, 32'd1, 4'hF, 0, 0, "rejected commit"));
-    void'(axi_write(ADDR_SENSE_CTRL, 32'h0000_2A01, 4'hF, 0, 0, "sensor enable"));
-    wait_axi_idle();
-    poll_sensor_idle();
+    sensor_transfer(ADDR_SENSE_CTRL, 32'h0000_2A01, 4'hF, "sensor enable");
     read_expect(ADDR_STATUS, 32'h2, "STATUS with COMMIT_ERROR");
 
     // An AXI reset right after a commit, with a read response waiting
@@ -1443,7 +1641,7 @@ module ember_pcl_tb;
     void'(axi_read(ADDR_ROW_DATA + 12'h8, 6, "read held over the reset"));
     queue_row(bank, table_number, row, original & ~(256'd1 << index));
     commit = write_queue[write_queue.size() - 1];
-    while (!commit.accepted) step();
+    wait_accepted(commit);
     run($urandom_range(2));
     note("AXI reset");
     axi_reset(1'b1);
@@ -1458,10 +1656,7 @@ module ember_pcl_tb;
     read_expect(ADDR_SENSE_CTRL, 32'd0, "SENSE_CTRL after AXI reset");
     read_expect(ADDR_STATUS, 32'd0, "STATUS after AXI reset");
     read_expect(ADDR_DEFAULT, 32'h0007_7777, "DEFAULT_ACTION after AXI reset");
-    for (int number = 0; number < CHECKERS; number++) begin
-      void'(axi_read(ADDR_CHECK + 12'(8 * number), 0, "CHECK_BOUNDS kept"));
-      void'(axi_read(ADDR_CHECK + 12'(8 * number + 4), 0, "CHECK_CTRL kept"));
-    end
+    read_checkers(" kept");
     wait_axi_idle();
     run(20);
 
@@ -1473,22 +1668,14 @@ module ember_pcl_tb;
   endtask
 
   task automatic test_sense_reset();
-    AxiOp status;
     watchdog_cycles = 30000;
-    start_up();
-    read_image("tests/cases/basic.hex");
-    key_percent = 100;
-    load_image();
+    start_with_image("tests/cases/basic.hex");
 
     // Sensor running with the droop flag up
     pcl_sensor_pkg::temperature = 10'h155;
     set_droop(1'b1);
-    void'(axi_write(ADDR_SENSE_CTRL, 32'h0000_1101, 4'hF, 0, 0, "sensor enable"));
-    wait_axi_idle();
-    poll_sensor_idle();
-    void'(axi_write(ADDR_SENSE_SAMPLE, 32'd1, 4'hF, 0, 0, "sample"));
-    wait_axi_idle();
-    poll_sensor_idle();
+    sensor_transfer(ADDR_SENSE_CTRL, 32'h0000_1101, 4'hF, "sensor enable");
+    sensor_transfer(ADDR_SENSE_SAMPLE, 32'd1, 4'hF, "sample");
     run(20);
     read_expect(ADDR_SENSE_DATA, 32'h0001_0155, "SENSE_DATA before the sensor reset");
 
@@ -1499,9 +1686,7 @@ module ember_pcl_tb;
     note("sensor reset during a control transfer");
     sense_reset(1'b1);
     run(30);
-    status = axi_read(ADDR_STATUS, 0, "SENSE_BUSY in sensor reset");
-    wait_op(status);
-    if (!status.read_data[2]) error("SENSE_BUSY clear while a transfer waits for the sensor reset");
+    expect_sense_busy();
     sense_reset(1'b0);
     poll_sensor_idle();
     run(80);
@@ -1509,16 +1694,10 @@ module ember_pcl_tb;
     read_expect(ADDR_SENSE_CTRL, 32'h0000_3301, "SENSE_CTRL");
 
     // A sample with the sensor disabled completes without a reading
-    void'(axi_write(ADDR_SENSE_CTRL, 32'h0000_3300, 4'hF, 0, 0, "sensor disable"));
-    wait_axi_idle();
-    poll_sensor_idle();
-    void'(axi_write(ADDR_SENSE_SAMPLE, 32'd1, 4'hF, 0, 0, "sample while disabled"));
-    wait_axi_idle();
-    poll_sensor_idle();
+    sensor_transfer(ADDR_SENSE_CTRL, 32'h0000_3300, 4'hF, "sensor disable");
+    sensor_transfer(ADDR_SENSE_SAMPLE, 32'd1, 4'hF, "sample while disabled");
     read_expect(ADDR_SENSE_DATA, 32'h0001_0000, "SENSE_DATA after a sample with the sensor disabled");
-    void'(axi_write(ADDR_SENSE_CTRL, 32'h0000_3301, 4'hF, 0, 0, "sensor enable"));
-    wait_axi_idle();
-    poll_sensor_idle();
+    sensor_transfer(ADDR_SENSE_CTRL, 32'h0000_3301, 4'hF, "sensor enable");
 
     // Sensor reset in the middle of a sample
     pcl_sensor_pkg::temperature = 10'h0AA;
@@ -1533,13 +1712,9 @@ module ember_pcl_tb;
     // A transfer offered in reset waits for the release
     void'(axi_write(ADDR_SENSE_CTRL, 32'h0000_2201, 4'hF, 0, 0, "sensor write in reset"));
     run(40);
-    status = axi_read(ADDR_STATUS, 0, "SENSE_BUSY in sensor reset");
-    wait_op(status);
-    if (!status.read_data[2]) error("SENSE_BUSY clear while a transfer waits for the sensor reset");
+    expect_sense_busy();
     sense_reset(1'b0);
-    void'(axi_write(ADDR_SENSE_SAMPLE, 32'd1, 4'hF, 0, 0, "first sample after sensor reset"));
-    wait_axi_idle();
-    poll_sensor_idle();
+    sensor_transfer(ADDR_SENSE_SAMPLE, 32'd1, 4'hF, "first sample after sensor reset");
     run(30);
     read_expect(ADDR_SENSE_DATA, 32'h0001_00AA, "SENSE_DATA after the sensor reset");
     read_expect(ADDR_SENSE_CTRL, 32'h0000_2201, "SENSE_CTRL kept over the sensor reset");
@@ -1562,13 +1737,11 @@ module ember_pcl_tb;
     void'(axi_write(ADDR_ROW_TARGET, 32'h0001_0002, 4'hF, 0, 0, "target"));
     void'(axi_write(ADDR_ROW_COMMIT, 32'd1, 4'hF, 0, 0, "commit"));
     held = axi_write(ADDR_ROW_DATA + 12'h4, 32'hCAFE_0002, 4'hF, 0, -1, "response held");
-    while (held.valid_edges == 0) step();
+    wait_response(held);
     note("AXI reset inside a core reset");
     core_reset(1'b1);
     run(3);
-    axi_reset(1'b1);
-    run(5);
-    axi_reset(1'b0);
+    pulse_axi_reset(5);
     run(6);
     void'(axi_read(ADDR_STATUS, 0, "first read after both resets"));
     void'(axi_write(ADDR_ROW_DATA + 12'h8, 32'hCAFE_0003, 4'hF, 0, 0, "first write after both resets"));
@@ -1581,13 +1754,11 @@ module ember_pcl_tb;
 
     // Core reset inside an AXI reset
     held = axi_write(ADDR_ROW_DATA + 12'hC, 32'hCAFE_0004, 4'hF, 0, -1, "response held");
-    while (held.valid_edges == 0) step();
+    wait_response(held);
     note("core reset inside an AXI reset");
     axi_reset(1'b1);
     run(2);
-    core_reset(1'b1);
-    run(6);
-    core_reset(1'b0);
+    pulse_core_reset(6);
     run(8);
     void'(axi_read(ADDR_ROW_DATA + 12'h8, 0, "first read after both resets"));
     axi_reset(1'b0);
@@ -1618,10 +1789,7 @@ module ember_pcl_tb;
     logic [31:0] bound_pairs [8] = '{32'hC000_0000, 32'hD555_1555, 32'h6AAA_2AAA, 32'hFFFF_3FFF,
                                      32'hAAAA_5555, 32'hEAAA_9555, 32'h1555_0AAA, 32'hFAAA_F555};
     watchdog_cycles = 30000;
-    start_up();
-    read_image("tests/cases/ranges.hex");
-    key_percent = 100;
-    load_image();
+    start_with_image("tests/cases/ranges.hex");
     run(30);
 
     // AXI resets of several lengths under full traffic
@@ -1630,17 +1798,12 @@ module ember_pcl_tb;
       void'(axi_read(ADDR_DEFAULT, 3, "DEFAULT_ACTION"));
       run(3 + $urandom_range(12));
       note("AXI reset");
-      axi_reset(1'b1);
-      run(2 + $urandom_range(40));
-      axi_reset(1'b0);
+      pulse_axi_reset(2 + $urandom_range(40));
       run(40);
     end
     wait_axi_idle();
     read_expect(ADDR_DEFAULT, 32'h0000_A11E, "DEFAULT_ACTION kept");
-    for (int number = 0; number < CHECKERS; number++) begin
-      void'(axi_read(ADDR_CHECK + 12'(8 * number), 0, "CHECK_BOUNDS kept"));
-      void'(axi_read(ADDR_CHECK + 12'(8 * number + 4), 0, "CHECK_CTRL kept"));
-    end
+    read_checkers(" kept");
     wait_axi_idle();
 
     // Ports next to the bounds, one checker enabled at a time. Across the
@@ -1680,29 +1843,27 @@ module ember_pcl_tb;
     // AXI reset with BVALID and RVALID waiting
     write = axi_write(ADDR_DEFAULT, 32'h0000_0321, 4'hF, 0, -1, "response held");
     read = axi_read(ADDR_ID, -1, "read data held");
-    while (write.valid_edges == 0 || read.valid_edges == 0) step();
+    wait_response(write);
+    wait_response(read);
     run(4);
     note("AXI reset with responses waiting");
-    axi_reset(1'b1);
-    run(12);
-    axi_reset(1'b0);
+    pulse_axi_reset(12);
     run(10);
     read_expect(ADDR_DEFAULT, 32'h0000_0321, "DEFAULT_ACTION written before the reset");
 
     // Core reset with BVALID waiting
     write = axi_write(ADDR_ROW_DATA, 32'hDEAD_0001, 4'hF, 0, -1, "response held");
-    while (write.valid_edges == 0) step();
+    wait_response(write);
     note("core reset with a response waiting");
-    core_reset(1'b1);
-    run(12);
-    core_reset(1'b0);
+    pulse_core_reset(12);
     run(12);
     read_expect(ADDR_ROW_DATA, 32'd0, "ROW_DATA0 after core reset");
 
     // AXI reset with responses waiting while the core reset is active
     write = axi_write(ADDR_ROW_DATA + 12'h4, 32'hDEAD_0002, 4'hF, 0, -1, "response held");
     read = axi_read(ADDR_CONFIG, -1, "read data held");
-    while (write.valid_edges == 0 || read.valid_edges == 0) step();
+    wait_response(write);
+    wait_response(read);
     note("AXI reset during a core reset");
     core_reset(1'b1);
     run(3);
@@ -1744,10 +1905,7 @@ module ember_pcl_tb;
     void'(axi_write(ADDR_ROW_TARGET, 32'hFFFF_FFFF, 4'hF, 0, 0, "ROW_TARGET"));
     wait_axi_idle();
     void'(axi_read(ADDR_DEFAULT, 0, "DEFAULT_ACTION"));
-    for (int number = 0; number < CHECKERS; number++) begin
-      void'(axi_read(ADDR_CHECK + 12'(8 * number), 0, "CHECK_BOUNDS"));
-      void'(axi_read(ADDR_CHECK + 12'(8 * number + 4), 0, "CHECK_CTRL"));
-    end
+    read_checkers("");
     for (int word = 0; word < 8; word++) void'(axi_read(ADDR_ROW_DATA + 12'(4 * word), 0, "ROW_DATA"));
     void'(axi_read(ADDR_ROW_TARGET, 0, "ROW_TARGET"));
     wait_axi_idle();
@@ -1829,7 +1987,7 @@ module ember_pcl_tb;
       if (delay == 1) void'(axi_write(ADDR_DEFAULT, 32'h0004_4444, 4'hF, 0, 0, "not held"));
       void'(axi_write(ADDR_ROW_DATA, 32'h7654_3210, 4'hF, 0, 0, "held"));
       void'(axi_write(ADDR_ROW_TARGET, 32'h0000_0000, 4'hF, 0, 0, "held"));
-      while (!commit.accepted) step();
+      wait_accepted(commit);
       void'(axi_read(ADDR_STATUS, 0, "COMMIT_BUSY", delay));
       for (int count = 0; count < 8; count++) void'(axi_read(ADDR_STATUS, 0, "COMMIT_BUSY"));
       wait_axi_idle();
@@ -1933,8 +2091,7 @@ module ember_pcl_tb;
         logic [31:0] command = image_command[index];
         if (command[31:28] == 4'h1) queue_row(next_bank, command[4:0], command[23:16], image_data[index]);
       end
-      wait_axi_idle();
-      wait_commit_done();
+      wait_rows_written();
       key_percent = 100;
       bank = next_bank;
       sweep_bank(bank);
@@ -1945,6 +2102,8 @@ module ember_pcl_tb;
     AxiOp write;
     AxiOp read;
     int unsigned stamp;
+    int unsigned samples;
+    int unsigned reached = 0;
     logic [9:0] first_reading;
 
     watchdog_cycles = 30000;
@@ -1959,29 +2118,25 @@ module ember_pcl_tb;
     read_expect(ADDR_SENSE_CTRL, 32'h0000_2A01, "SENSE_CTRL");
 
     // Byte strobes on SENSE_CTRL; each write is a transfer
-    void'(axi_write(ADDR_SENSE_CTRL, 32'h0000_1500, 4'h2, 0, 0, "trim byte"));
-    wait_axi_idle();
-    poll_sensor_idle();
-    void'(axi_write(ADDR_SENSE_CTRL, 32'h0000_3F00, 4'h1, 0, 0, "enable byte"));
-    wait_axi_idle();
-    poll_sensor_idle();
-    void'(axi_write(ADDR_SENSE_CTRL, 32'h0000_3F01, 4'h1, 0, 0, "enable byte"));
-    wait_axi_idle();
-    poll_sensor_idle();
+    sensor_transfer(ADDR_SENSE_CTRL, 32'h0000_1500, 4'h2, "trim byte");
+    sensor_transfer(ADDR_SENSE_CTRL, 32'h0000_3F00, 4'h1, "enable byte");
+    sensor_transfer(ADDR_SENSE_CTRL, 32'h0000_3F01, 4'h1, "enable byte");
     read_expect(ADDR_SENSE_CTRL, 32'h0000_1501, "SENSE_CTRL after byte writes");
 
     // Samples, one and then two back to back
     pcl_sensor_pkg::temperature = 10'h1A5;
-    void'(axi_write(ADDR_SENSE_SAMPLE, 32'd1, 4'hF, 0, 0, "sample"));
-    wait_axi_idle();
-    poll_sensor_idle();
+    samples = pcl_sensor_pkg::sample_count;
+    sensor_transfer(ADDR_SENSE_SAMPLE, 32'd1, 4'hF, "sample");
     read_expect(ADDR_SENSE_DATA, 32'h0000_01A5, "SENSE_DATA");
+    check_samples(samples, 1, "one sample");
     pcl_sensor_pkg::temperature = 10'h2C3;
+    samples = pcl_sensor_pkg::sample_count;
     void'(axi_write(ADDR_SENSE_SAMPLE, 32'd1, 4'hF, 0, 0, "sample"));
     void'(axi_write(ADDR_SENSE_SAMPLE, 32'd1, 4'hF, 0, 0, "sample held"));
     wait_axi_idle();
     poll_sensor_idle();
     read_expect(ADDR_SENSE_DATA, 32'h0000_02C3, "SENSE_DATA");
+    check_samples(samples, 2, "two samples back to back");
 
     // Droop flag follows the sensor
     set_droop(1'b1);
@@ -1995,26 +2150,47 @@ module ember_pcl_tb;
     run(60);
     read_expect(ADDR_SENSE_DATA, 32'h0000_02C3, "SENSE_DATA without droop");
 
-    // AXI reset during a sensor handshake, then a new write at once
-    write = axi_write(ADDR_SENSE_CTRL, 32'h0000_1501, 4'hF, 0, 0, "sensor write cut by reset");
-    while (!write.accepted) step();
-    run(8);
-    note("AXI reset during a sensor transfer");
-    axi_reset(1'b1);
-    run(4);
-    void'(axi_write(ADDR_SENSE_CTRL, 32'h0000_3301, 4'hF, 0, 0, "first sensor write after AXI reset"));
-    axi_reset(1'b0);
-    wait_axi_idle();
-    poll_sensor_idle();
-    read_expect(ADDR_SENSE_CTRL, 32'h0000_3301, "SENSE_CTRL");
+    // AXI resets at points across a sensor handshake, each followed at once
+    // by a new write. The cancelled settings may reach the sensor once, the
+    // new ones exactly once and last. Every write has its own trim, so that
+    // each shows at the sensor's pins.
+    for (int delay = 2; delay < 38; delay += 3) begin
+      logic [31:0] cancelled = {18'd0, 6'(delay), 8'h01};
+      logic [31:0] renewed = {18'd0, 6'(delay + 1), 8'h01};
+      int unsigned cancelled_loads = sensor_loads(cancelled);
+      int unsigned renewed_loads = sensor_loads(renewed);
+      write = axi_write(ADDR_SENSE_CTRL, cancelled, 4'hF, 0, 0, "sensor write cut by reset");
+      wait_accepted(write);
+      run(delay);
+      note($sformatf("AXI reset %0d cycles into a sensor transfer", delay));
+      axi_reset(1'b1);
+      run(4);
+      void'(axi_write(ADDR_SENSE_CTRL, renewed, 4'hF, 0, 0, "first sensor write after AXI reset"));
+      axi_reset(1'b0);
+      wait_axi_idle();
+      poll_sensor_idle();
+      read_expect(ADDR_SENSE_CTRL, renewed, "SENSE_CTRL");
+      cancelled_loads = sensor_loads(cancelled) - cancelled_loads;
+      renewed_loads = sensor_loads(renewed) - renewed_loads;
+      reached += cancelled_loads;
+      if (cancelled_loads > 1) error($sformatf("the cancelled sensor write reached the sensor %0d times", cancelled_loads));
+      if (renewed_loads != 1)
+        error($sformatf("the sensor write after the AXI reset reached the sensor %0d times, not once", renewed_loads));
+      if (pcl_sensor_pkg::setting != {renewed[0], renewed[13:8]})
+        error($sformatf("the sensor holds enable %0d trim 0x%02h after the writes", pcl_sensor_pkg::setting[6],
+                        pcl_sensor_pkg::setting[5:0]));
+    end
+    note($sformatf("%0d of 12 cancelled sensor writes reached the sensor", reached));
 
     // One sample gives one reading, with the temperature changing every clk_sense cycle
     temperature_running = 1'b1;
+    samples = pcl_sensor_pkg::sample_count;
     write = axi_write(ADDR_SENSE_SAMPLE, 32'd1, 4'hF, 0, 0, "stamped sample");
-    while (!write.accepted) step();
+    wait_accepted(write);
     stamp = sense_edge_count;
     wait_axi_idle();
     poll_sensor_idle();
+    check_samples(samples, 1, "stamped sample");
     read = axi_read(ADDR_SENSE_DATA, 0, "stamped SENSE_DATA");
     wait_op(read);
     first_reading = read.read_data[9:0];
@@ -2024,7 +2200,85 @@ module ember_pcl_tb;
     read = axi_read(ADDR_SENSE_DATA, 0, "SENSE_DATA later");
     wait_op(read);
     if (read.read_data[9:0] != first_reading) error("SENSE_DATA changed with no sample requested");
+    check_samples(samples, 1, "no sample requested");
     temperature_running = 1'b0;
+  endtask
+
+  // One bank on its own, with what the spine never sends: stride rows 64 and
+  // above, and write inputs that change while in_wr_valid is low
+  task automatic test_bank_direct();
+    int rule_number [5] = '{2, 11, 77, 140, 255};
+    int rule_key [5] = '{0, 0, 1, 2, 1};
+    logic [119:0] keys [3];
+    logic [255:0] enabled = '0;
+    logic [255:0] original;
+    logic [5:0] row;
+
+    watchdog_cycles = 8000;
+    key_percent = 0;
+    start_up();
+
+    // Reset the bank, which disables every rule
+    note("bank driven by the bench");
+    bank_rst_n = 1'b0;
+    run(4);
+    bank_rst_n = 1'b1;
+    bank_checking = 1'b1;
+
+    // Keys of the rules and probes. Rule 255 shares the key of rule 77, and
+    // rule 2, which stays disabled, shares the key of rule 11.
+    for (int number = 0; number < 3; number++) keys[number] = {$urandom(), $urandom(), $urandom(), $urandom()};
+    for (int number = 1; number < 5; number++) enabled[rule_number[number]] = 1'b1;
+    for (int number = 0; number < 3; number++) begin
+      logic [119:0] mixed = keys[number];
+      int table_number = 4 + 7 * number;
+      mixed[6*table_number +: 6] = keys[(number + 1) % 3][6*table_number +: 6];
+      bank_probes.push_back(keys[number]);
+      bank_probes.push_back(mixed);
+    end
+    bank_lookups(12);
+
+    // Load the probes' rows, with noise on disabled rules, then the actions and the enables
+    for (int table_number = 0; table_number < TABLES; table_number++) begin
+      for (int number = 0; number < 3; number++) begin
+        logic [255:0] data;
+        bit seen = 1'b0;
+        for (int word = 0; word < 8; word++) data[32*word +: 32] = $urandom();
+        data &= ~enabled;
+        row = keys[number][6*table_number +: 6];
+        for (int earlier = 0; earlier < number; earlier++) seen |= keys[earlier][6*table_number +: 6] == row;
+        if (seen) continue;
+        for (int rule = 0; rule < 5; rule++) data[rule_number[rule]] = keys[rule_key[rule]][6*table_number +: 6] == row;
+        bank_write(table_number, row, data);
+      end
+    end
+    for (int rule = 0; rule < 5; rule++) bank_write(TARGET_ACTION, rule_number[rule], {224'd0, $urandom()});
+    bank_write(TARGET_ENABLE, 0, enabled);
+    bank_lookups(24);
+
+    // Stride rows 64 and above are dropped. Each write names, in its low six
+    // bits, a row that a probe uses, and carries that row inverted.
+    note("bank: stride writes to rows 64 and above");
+    for (int table_number = 0; table_number < TABLES; table_number++) begin
+      int source = table_number % 3;
+      row = keys[source][6*table_number +: 6];
+      bank_write(table_number, {2'(source + 1), row}, ~table_row[DIRECT_BANK][table_number][row]);
+    end
+    bank_lookups(24);
+
+    // Each write must store its own cycle's inputs
+    note("bank: write inputs changed between writes");
+    row = keys[2][6*5 +: 6];
+    original = table_row[DIRECT_BANK][5][row];
+    bank_write(TARGET_ENABLE, 0, enabled & ~(256'd1 << 77), 1'b1);
+    bank_write(TARGET_ACTION, 255, {224'd0, $urandom()}, 1'b1);
+    bank_write(5, row, original & ~(256'd1 << 140), 1'b1);
+    bank_write(5, row, original, 1'b1);
+    bank_write(TARGET_ENABLE, 0, enabled, 1'b1);
+    bank_lookups(24);
+    bank_drain();
+    note($sformatf("bank: %0d lookups, %0d hits", bank_results, bank_hits));
+    if (bank_hits == 0) error("bank: no probe hit a rule");
   endtask
 
   initial begin
@@ -2039,6 +2293,7 @@ module ember_pcl_tb;
     for (int word = 0; word < 8; word++) stage_plan[word] = '0;
     pcl_sensor_pkg::droop = 1'b0;
     pcl_sensor_pkg::temperature = 10'd300;
+    bank_clock_on = test_name == "bank_direct";
     $display("bench: test %s, seed %0d, clk_core period %0.3f ns", test_name, seed, period_ns);
 
     fork
@@ -2061,6 +2316,7 @@ module ember_pcl_tb;
       "axi_protocol": test_axi_protocol();
       "sensor": test_sensor();
       "sweep": test_sweep();
+      "bank_direct": test_bank_direct();
       default: error($sformatf("unknown test '%s'", test_name));
     endcase
     finish_bench();

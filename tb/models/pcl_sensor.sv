@@ -4,13 +4,13 @@ module pcl_sensor (
   input  logic       clk,
   input  logic       enable,
   input  logic       sample,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [5:0] trim,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic [9:0] temperature,
   output logic       droop,
   output logic       valid
 );
+
+  import pcl_sensor_pkg::*;
 
   logic [3:0] conversion;
   logic [9:0] reading;
@@ -31,6 +31,19 @@ module pcl_sensor (
     droop_level <= pcl_sensor_pkg::droop;
     if (conversion[3]) begin
       reading <= pcl_sensor_pkg::temperature;
+    end
+  end
+
+  // Count samples and settings changes
+  // A settings transfer shows at the pins only as a change of enable or trim,
+  // so a repeat of the settings in force is not counted.
+  always @(posedge clk) begin
+    if (sample) begin
+      sample_count = sample_count + 1;
+    end
+    if ({enable, trim} != setting) begin
+      setting = {enable, trim};
+      setting_count[{enable, trim}] = setting_count[{enable, trim}] + 1;
     end
   end
 
