@@ -38,6 +38,7 @@ include flow/pcl_bank/pcl_bank.mk
 include flow/ember_pcl/ember_pcl.mk
 include mk/sim_checks.mk
 include mk/sta_checks.mk
+include mk/handoff.mk
 
 # Sign-off runs
 # Each run gets its own folder, because a run empties the folder it writes.
@@ -50,10 +51,10 @@ model-test:
 	python3 -m pytest -q tests/test_model.py
 
 function-bank:
-	$(SIGNOFF) signoff/pcl_bank.toml --only lock,design,bench,mutants --out build/signoff/function_pcl_bank
+	$(SIGNOFF) signoff/pcl_bank.toml --only lock,design,bench,mutants,coverage --out build/signoff/function_pcl_bank
 
 function-top:
-	$(SIGNOFF) signoff/ember_pcl.toml --only lock,design,bench,mutants --out build/signoff/function_ember_pcl
+	$(SIGNOFF) signoff/ember_pcl.toml --only lock,design,bench,mutants,coverage --out build/signoff/function_ember_pcl
 
 bank-early: $(BANK_STAMPS)/place_detail.done
 	$(SIGNOFF) signoff/pcl_bank.toml --early $(BANK_PLACED) --out build/signoff/early_pcl_bank
@@ -66,10 +67,10 @@ top-early: $(TOP_STAMPS)/synth.done
 # top's levels check reads the bank's run. The project's own checks follow.
 # Every step runs whatever failed before it, and the target fails at the end
 # if any step did.
-OWN_CHECKS := scan-shift-bank scan-shift-top scan-shift-bad xcheck-rtl xcheck-bad \
+OWN_CHECKS := scan-shift-bank scan-shift-top scan-shift-bad xcheck-rtl xcheck-bad write-hold-bad \
               flat-timing flat-timing-bad targets-check targets-check-bad
 
-.PHONY: signoff signoff-bank signoff-top own-checks handoff
+.PHONY: signoff signoff-bank signoff-top own-checks
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv, which is then committed.
 SIGNOFF_FLAGS ?=
 
@@ -94,37 +95,12 @@ signoff:
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: a step failed"; fi; \
 	exit $$status
 
-# Hand-off views
-# GDS, abstract, netlist, parasitics and constraints of each level, and its
-# timing views, each corner written in a session of its own.
-HANDOFF := build/handoff
-
-handoff: bank-views top-final
-	@mkdir -p $(HANDOFF)/pcl_bank $(HANDOFF)/ember_pcl
-	for level in pcl_bank ember_pcl; do \
-	  results=build/$$level/results/asap7/$$level/base; \
-	  cp $$results/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $$results/6_final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $$results/6_final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_scan.sdc $(HANDOFF)/$$level/; \
-	done
-	cp $(TOP_BANK_VIEWS)/pcl_bank.lef $(BANK_VIEWS_DIR)/pcl_bank_*.lib $(HANDOFF)/pcl_bank/
-	for corner in ss tt ff; do \
-	  VIEW_DESIGN=ember_pcl VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
-	  VIEW_SDC=constraints/ember_pcl_func.sdc VIEW_CORNER=$$corner VIEW_DIR=$(HANDOFF)/ember_pcl \
-	  VIEW_EXTRA_LIBS="$(BANK_VIEWS_DIR)/pcl_bank_CORNER.lib views/pcl_sensor_CORNER.lib" \
-	  DONT_USE_CELLS='$(TOP_DONT_USE)' \
-	  openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/block_views.tcl \
-	    > $(HANDOFF)/ember_pcl.$$corner.log 2>&1 || { tail -20 $(HANDOFF)/ember_pcl.$$corner.log; exit 1; }; \
-	done
-	@ls -l $(HANDOFF)/pcl_bank $(HANDOFF)/ember_pcl
-
 # Continuous integration
 # The function checks and the flow use separate cores, so they run side by
 # side. Each runs in a make of its own without -j, because a stage of the
 # flow hands several steps to one make of the flow scripts, which must run
 # them in order.
-ci-function: model-test xcheck-rtl xcheck-bad function-bank function-top
+ci-function: model-test xcheck-rtl xcheck-bad write-hold-bad function-bank function-top
 
 ci-flow: bank-place bank-check bank-check-bad bank-early ci-top
 
