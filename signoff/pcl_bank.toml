@@ -1,10 +1,14 @@
 include = "signoff/pcl_bank.limits.toml"
 design = "designs/pcl_bank.json"
 
+# The flow's folder, which a trial build elsewhere can name with -D
+[vars]
+bank_work = "build/pcl_bank"
+
 [files]
-synth = "build/pcl_bank/results/asap7/pcl_bank/base/1_2_yosys.v"
-odb = "build/pcl_bank/results/asap7/pcl_bank/base/6_final.odb"
-gds = "build/pcl_bank/results/asap7/pcl_bank/base/6_final.gds"
+synth = "$bank_work/results/asap7/pcl_bank/base/1_2_yosys.v"
+odb = "$bank_work/results/asap7/pcl_bank/base/6_final.odb"
+gds = "$bank_work/results/asap7/pcl_bank/base/6_final.gds"
 
 [[mode]]
 name = "func"
