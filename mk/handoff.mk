@@ -157,13 +157,13 @@ handoff-readback:
 
 # Read-back of damaged views
 # A copy of the hand-off gets one fault in each kind of view: the sensor's
-# abstract and a bank timing model cut short, a bank netlist instance of a
+# abstract without its obstructions, a bank timing model cut short, a bank netlist instance of a
 # cell that no library has, one net's parasitics dropped from the top's SPEF,
 # a port that the top does not have in its scan constraints, the bank's GDS
 # cut short, the banks removed from the top's GDS, and the sensor model
 # without its endmodule. Each must fail its own line, views left whole must
 # still pass, and the read-back must fail as a whole.
-HANDOFF_BAD_FAILS := 'FAIL pcl_sensor\.lef: .*LEFPARS' 'FAIL pcl_bank_tt\.lib: .*STA-' \
+HANDOFF_BAD_FAILS := 'FAIL pcl_sensor\.lef: .* 0 obstructions' 'FAIL pcl_bank_tt\.lib: .*STA-' \
                      'FAIL pcl_bank\.v: not linked' 'FAIL ember_pcl\.spef: ' \
                      'FAIL ember_pcl_scan\.sdc: .*key_parity' 'FAIL pcl_bank\.gds: does not load' \
                      'FAIL ember_pcl\.gds: .*no pcl_bank cell' 'FAIL pcl_sensor\.sv: Verilator' \
@@ -178,8 +178,8 @@ handoff-bad:
 	@rm -rf $(HANDOFF_BAD)
 	@mkdir -p $(HANDOFF_BAD)
 	@cp -r $(HANDOFF)/pcl_bank $(HANDOFF)/ember_pcl $(HANDOFF)/pcl_sensor $(HANDOFF_BAD)/
-	@echo "handoff-bad: cutting pcl_sensor.lef and pcl_bank_tt.lib short"
-	@head -c 2000 $(HANDOFF)/pcl_sensor/pcl_sensor.lef > $(HANDOFF_BAD)/pcl_sensor/pcl_sensor.lef
+	@echo "handoff-bad: removing the obstructions from pcl_sensor.lef and cutting pcl_bank_tt.lib short"
+	@sed '/^  OBS/,/^  END/d' $(HANDOFF)/pcl_sensor/pcl_sensor.lef > $(HANDOFF_BAD)/pcl_sensor/pcl_sensor.lef
 	@head -c 100000 $(HANDOFF)/pcl_bank/pcl_bank_tt.lib > $(HANDOFF_BAD)/pcl_bank/pcl_bank_tt.lib
 	@echo "handoff-bad: giving one instance of pcl_bank.v an unknown cell"
 	@sed -E '0,/^ ([A-Za-z0-9]+)_ASAP7_75t_[LR] /s//\1_ASAP7_75t_Q /' $(HANDOFF)/pcl_bank/pcl_bank.v \
