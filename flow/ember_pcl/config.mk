@@ -118,7 +118,7 @@ export SKIP_REPORT_METRICS   = 1
 # Detailed routing
 # In this pass the router stops after three iterations and the layout keeps
 # the violations left, as in the bank.
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 64
 
 # Final
 # The banks' layout is merged in. The sensor and the SRAMs have none.

@@ -39,61 +39,113 @@ proc register_cone {block names} {
   return [dict keys $seen]
 }
 
-# Find the key registers, the range checkers and the logic between them
-set ends {}
-set checker_cells {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match {u_range.hit*} $name] || [string match {u_ingress.e0_*} $name]} {
-    lappend ends $name
-  }
-  if {[string match {u_range.*} $name]} {
-    lappend checker_cells $name
-  }
-}
-set south_cells [lsort -unique [concat [register_cone $block $ends] $checker_cells]]
-
-# Size the south end for them
-set south_area 0.0
-foreach name $south_cells {
-  set master [[$block findInst $name] getMaster]
-  set south_area [expr {$south_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-}
+# Spine bands
+# Each pipeline stage goes where the data flow puts it: the E0 key registers
+# stay at the key ports in the south end, where global placement leaves
+# them; the range checkers' compares and settings lie in a band from there to
+# the centre; the E1 registers that broadcast the key, the range hits and the
+# row writes to the four banks, and the best-of-four compare with its E9
+# registers, sit at the centre, where the four banks' pin edges meet; the
+# result registers sit at the north ports. Wire length alone left the
+# checkers packed into the south end at 45% density, where the detailed
+# router kept 877 markers (top-route-2), and the broadcast registers up to
+# 300 um from the far banks' key pins (flat-2).
 set rows [$block getRows]
-set row_height [ord::dbu_to_microns [[[lindex $rows 0] getSite] getHeight]]
 set row_box [[lindex $rows 0] getBBox]
 set spine_left [$row_box xMin]
 set spine_right [$row_box xMax]
-set spine_width [ord::dbu_to_microns [expr {$spine_right - $spine_left}]]
-set core_bottom [[$block getCoreArea] yMin]
-set south_height [expr {ceil($south_area / 0.45 / $spine_width / $row_height) * $row_height}]
-puts [format "top_global_place: %d cells of %.1f um2 for the lowest %.2f um" \
-  [llength $south_cells] $south_area $south_height]
+set core [$block getCoreArea]
+set core_bottom [$core yMin]
+set core_top [$core yMax]
+set centre [expr {($core_bottom + $core_top) / 2}]
+set um [expr {int($dbu)}]
 
-# Move them into the south end
-# The checkers' settings are written from the AXI register file at the north
-# end, and wire length alone places the checkers about 190 um north of the
-# key registers that feed their compares. The cells keep their x and their
-# order in y, spread evenly over the south end, and detailed placement
-# legalizes them there.
-set placed {}
-foreach name $south_cells {
+proc is_register {inst} {
+  return [regexp {^(SDF|DFF|ICG)} [[$inst getMaster] getName]]
+}
+
+# The cells of each band
+set key_inputs {}
+set broadcast {}
+set checkers {}
+set select_stage {}
+set results {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst isBlock] || [$inst isFixed]} {
+    continue
+  }
+  if {[string match {u_ingress.e0_*} $name]} {
+    lappend key_inputs $name
+  } elseif {[regexp {^u_ingress\.(search_key|search_valid|write_(data|target|row|valid)|u_write_gate)} $name]
+      || [string match {u_range.hit*} $name]} {
+    lappend broadcast $name
+  } elseif {[string match {u_range.*} $name]} {
+    lappend checkers $name
+  } elseif {[string match {u_select.result_*} $name]} {
+    lappend results $name
+  } elseif {[string match {u_select.e9_*} $name]} {
+    lappend select_stage $name
+  }
+}
+# The compares between the E0 registers and the hits, and the best-of-four
+# logic between the banks' result pins and the E9 registers; the cone stops
+# at registers and blocks, which keep their own band.
+set hit_ends {}
+foreach name $broadcast {
+  if {[string match {u_range.hit*} $name]} {
+    lappend hit_ends $name
+  }
+}
+foreach name [register_cone $block $hit_ends] {
+  if {![is_register [$block findInst $name]] && $name ni $checkers} {
+    lappend checkers $name
+  }
+}
+foreach name [register_cone $block $select_stage] {
   set inst [$block findInst $name]
-  lassign [$inst getLocation] x y
-  lappend placed [list $inst $x $y]
+  if {![$inst isBlock] && ![is_register $inst] && $name ni $select_stage} {
+    lappend select_stage $name
+  }
 }
-set placed [lsort -integer -index 2 $placed]
-set count [llength $placed]
-set height [expr {round($south_height * $dbu)}]
-set index 0
-foreach entry $placed {
-  lassign $entry inst x y
-  set width [[$inst getMaster] getWidth]
-  set x [expr {max($spine_left, min($x, $spine_right - $width))}]
-  set y [expr {$core_bottom + int(($index + 0.5) * $height / $count)}]
-  $inst setLocation $x $y
-  incr index
+
+# Spread a band's cells evenly in y, keeping their x and their order in y;
+# detailed placement legalizes them there and around the sensor's halo.
+proc spread {block names y0 y1 spine_left spine_right label} {
+  set placed {}
+  foreach name [lsort -unique $names] {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    lappend placed [list $inst $x $y]
+  }
+  set placed [lsort -integer -index 2 $placed]
+  set count [llength $placed]
+  set index 0
+  foreach entry $placed {
+    lassign $entry inst x y
+    set width [[$inst getMaster] getWidth]
+    set x [expr {max($spine_left, min($x, $spine_right - $width))}]
+    set y [expr {$y0 + int(($index + 0.5) * ($y1 - $y0) / $count)}]
+    $inst setLocation $x $y
+    incr index
+  }
+  puts [format "top_global_place: %-10s %4d cells from y %.1f to %.1f um" $label $count \
+    [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1]]
 }
+
+# The checkers from above the E0 registers to below the broadcast band, the
+# broadcast band across the middle channel and the sensor, the best of four
+# just north of it, and the result registers at the north ports.
+spread $block $key_inputs [expr {$core_bottom + 0 * $um}] [expr {$core_bottom + 6 * $um}] \
+  $spine_left $spine_right key_inputs
+spread $block $checkers [expr {$core_bottom + 8 * $um}] [expr {$centre - 16 * $um}] \
+  $spine_left $spine_right checkers
+spread $block $broadcast [expr {$centre - 14 * $um}] [expr {$centre + 6 * $um}] \
+  $spine_left $spine_right broadcast
+spread $block $select_stage [expr {$centre + 8 * $um}] [expr {$centre + 24 * $um}] \
+  $spine_left $spine_right select
+spread $block $results [expr {$core_top - 14 * $um}] [expr {$core_top - 2 * $um}] \
+  $spine_left $spine_right results
 
 # Stitch the scan chains
 source flow/scripts/scan_stitch.tcl
