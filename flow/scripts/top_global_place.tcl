@@ -41,9 +41,8 @@ proc register_cone {block names} {
 
 # Spine bands
 # Each pipeline stage goes where the data flow puts it: the E0 key registers
-# stay at the key ports in the south end, where global placement leaves
-# them; the range checkers' compares and settings lie in a band from there to
-# the centre; the E1 registers that broadcast the key, the range hits and the
+# at the key ports in the south end; the range checkers' compares and
+# settings in a band just north of them; the E1 registers that broadcast the key, the range hits and the
 # row writes to the four banks, and the best-of-four compare with its E9
 # registers, sit at the centre, where the four banks' pin edges meet; the
 # result registers sit at the north ports. Wire length alone left the
@@ -133,13 +132,24 @@ proc spread {block names y0 y1 spine_left spine_right label} {
     [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1]]
 }
 
-# The checkers from above the E0 registers to below the broadcast band, the
-# broadcast band across the middle channel and the sensor, the best of four
-# just north of it, and the result registers at the north ports.
+# The checkers above the E0 registers, the broadcast band across the middle
+# channel and the sensor, the best of four just north of it, and the result
+# registers at the north ports.
 spread $block $key_inputs [expr {$core_bottom + 0 * $um}] [expr {$core_bottom + 6 * $um}] \
   $spine_left $spine_right key_inputs
-spread $block $checkers [expr {$core_bottom + 8 * $um}] [expr {$centre - 16 * $um}] \
-  $spine_left $spine_right checkers
+# The checkers keep the compact order that global placement gives them, at
+# a fifth of the spine's area rather than the 45% at which the router kept
+# 877 markers. Spread over the whole 160 um up to the broadcast band, their
+# compares zigzagged and the placed timing missed by 288 ps.
+set checker_area 0.0
+foreach name $checkers {
+  set master [[$block findInst $name] getMaster]
+  set checker_area [expr {$checker_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+set checker_height [expr {$checker_area / 0.20 / [ord::dbu_to_microns [expr {$spine_right - $spine_left}]]}]
+puts [format "top_global_place: checkers take %.1f um2, %.1f um of the spine at 20%%" $checker_area $checker_height]
+spread $block $checkers [expr {$core_bottom + 8 * $um}] \
+  [expr {$core_bottom + 8 * $um + round($checker_height * $dbu)}] $spine_left $spine_right checkers
 spread $block $broadcast [expr {$centre - 14 * $um}] [expr {$centre + 6 * $um}] \
   $spine_left $spine_right broadcast
 spread $block $select_stage [expr {$centre + 8 * $um}] [expr {$centre + 24 * $um}] \
