@@ -144,11 +144,22 @@ $(eval $(call flow_stage,$(TOP_STAMPS),grt,\
 $(eval $(call flow_stage,$(TOP_STAMPS),route,\
   $$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt,,$$(TOP_ROUTE_SETTINGS)))
 
+# Post-route ECO
+# Threshold-voltage swaps on the routed database, kept only when a fresh
+# session times the result better (flow/scripts/route_eco.tcl).
+TOP_ECO_VARS := ECO_PASSES=3 ECO_SETUP_GUARD=10 ECO_SLVT_SHARE=0.05
+$(eval $(call flow_stage,$(TOP_STAMPS),route_eco,\
+  rm -f $(TOP_RESULTS)/5_4_route_eco.done && \
+  $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco $(TOP_ECO_VARS) && \
+  $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/route_eco_check.tcl RUN_LOG_NAME_STEM=5_4_route_eco_check && \
+  test -f $(TOP_RESULTS)/5_4_route_eco.done,route,\
+  flow/scripts/route_eco.tcl flow/scripts/route_eco_check.tcl,echo $(TOP_ECO_VARS)))
+
 # Final database, report and GDS
 # The banks' layout is merged in, so the routed bank comes first.
 $(TOP_STAMPS)/final.done: $(BANK_STAMPS)/final.done
 $(eval $(call flow_stage,$(TOP_STAMPS),final,\
-  $$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,route,\
+  $$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,route_eco,\
   $(TOP_BANK_GDS) flow/scripts/top_final_rc.tcl flow/scripts/final_names.tcl,$$(TOP_FINAL_SETTINGS)))
 
 # Sensor views
@@ -176,7 +187,7 @@ TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
            $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
            $(TOP_BANK_VIEWS)/pcl_bank.lef views/pcl_sensor.lef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-clock-balance top-grt top-route top-final top-image \
+.PHONY: top-synth top-floorplan top-place top-cts top-clock-balance top-grt top-route top-route-eco top-final top-image \
         top-image-routed
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/pdn.done
@@ -185,6 +196,7 @@ top-cts: $(TOP_STAMPS)/cts.done
 top-clock-balance: $(TOP_STAMPS)/clock_balance.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
+top-route-eco: $(TOP_STAMPS)/route_eco.done
 top-final: $(TOP_STAMPS)/final.done
 
 top-image: $(TOP_STAMPS)/place_detail.done
