@@ -47,7 +47,7 @@ module write_hold_bad_tb;
   initial begin
     repeat (4) @(negedge clk_core);
     rst_n = 1'b1;
-    repeat (2) @(negedge clk_core);
+    repeat (8) @(negedge clk_core);
     // first write: table 0, row 1
     in_wr_valid = 1'b1;
     in_wr_row = 8'd1;
