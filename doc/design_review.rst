@@ -111,5 +111,8 @@ Cases from a second reading
        four ``clk_sense`` heartbeat edges and with the sensor side's
        acknowledge low. The acknowledge synchronizer has no reset. A
        cancelled write reaches the sensor at most once.
-     - ``+test=sensor`` (AXI reset during a sensor transfer, then a new
-       write at once) and ``+test=sense_reset``
+     - ``+test=sensor`` (twelve AXI resets at 2 to 35 cycles into a
+       settings transfer, each followed at once by a new write; the sensor
+       model counts the settings that reach its pins, and the run fails
+       unless the cancelled write arrives at most once and the new one
+       exactly once) and ``+test=sense_reset`` (function-3)
