@@ -15,8 +15,8 @@
 # ps. A swap stays only if its path's slack improves. Timing comes from the routed wires, extracted here.
 #
 # It starts from the router's own database, 5_3_fillcell.odb, so that it
-# can run again, and writes 5_4_route_eco.odb and the starting figures; the
-# check that follows decides which of the two becomes 5_route.odb.
+# can run again, and writes the swaps and the starting figures; the check
+# that follows applies them and decides which database becomes 5_route.odb.
 #
 # Environment, beside the flow's: ECO_PASSES (passes of each kind),
 # ECO_SETUP_GUARD (ps), ECO_SLVT_SHARE (largest SLVT share of the cells).
@@ -30,6 +30,10 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set ::eco_original [dict create]
+foreach inst [$block getInsts] {
+  dict set ::eco_original [$inst getName] [[$inst getMaster] getName]
+}
 set passes $::env(ECO_PASSES)
 set guard_ps $::env(ECO_SETUP_GUARD)
 set slvt_share $::env(ECO_SLVT_SHARE)
@@ -222,10 +226,19 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   }
 }
 
-# Save the swapped database for a fresh check
-# Timing in this session after many swaps is not trusted: in trials its
-# worst setup slack read -2,468 ps where a fresh session of the saved
-# database read +11.5 ps. flow/scripts/route_eco_check.tcl times the saved
-# database afresh and keeps it only if it is better.
+# Save the swaps for a fresh session
+# Extraction drops the router's patches from the database, so this session
+# never writes it. flow/scripts/route_eco_check.tcl applies the swaps to the
+# router's own database, writes it before it extracts, times it afresh and
+# keeps it only if it is better. Timing in this session after many swaps is
+# not trusted either: in trials its worst setup slack read -2,468 ps where a
+# fresh session of the same cells read +11.5 ps.
 eco_report "after $setup_swaps setup and $hold_swaps hold swaps, as timed in this session"
-orfs_write_db $::env(RESULTS_DIR)/5_4_route_eco.odb
+set swaps [open $::env(RESULTS_DIR)/5_4_route_eco.swaps w]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $::eco_original [$inst getName]] && [dict get $::eco_original [$inst getName]] ne $master} {
+    puts $swaps [list [$inst getName] $master]
+  }
+}
+close $swaps

@@ -1,13 +1,38 @@
 # Post-route timing ECO check
 
+# The swaps are applied to the router's own database, which is written
+# before extraction, because extraction drops the router's patches (an
+# earlier version wrote the database after it, and sign-off's routing check
+# then found 16,893 minimum-area and corner-spacing markers on the top).
 # The swapped database is timed afresh, from its own extracted wires, and
 # replaces the routed database only if its worst setup slack and setup TNS
 # are no worse and its worst hold slack and hold TNS are better than the
 # routed database's. Otherwise the routed database itself becomes
 # 5_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_route_eco.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
+
+# Apply the swaps and save, before extraction drops the router's patches
+set block [ord::get_db_block]
+set file [open $::env(RESULTS_DIR)/5_4_route_eco.swaps]
+set applied 0
+foreach line [split [string trim [read $file]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line name master_name
+  set inst [$block findInst $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "route_eco_check: cannot swap $name to $master_name"
+  }
+  $inst swapMaster $master
+  incr applied
+}
+close $file
+puts "route_eco_check: $applied swaps applied to the routed database"
+orfs_write_db $::env(RESULTS_DIR)/5_4_route_eco.odb
 
 # Extract the routed wires
 define_process_corner -ext_model_index 0 X
