@@ -343,9 +343,12 @@ Floorplan
      - SW at R0, NW at MX, SE at MY, NE at R180; every port on the spine edge
    * - spine
      - 49.98 um wide, full height
-     - south end: key ingress, range checkers; centre: sensor, best of four,
-       clock split; north end: AXI slave, register file, result and droop
-       flag registers
+     - south end (y 1 to 7 um): E0 key registers; above them (y 9 to
+       49 um): range checkers at 20%; centre (y 171 to 191 um): E1 key,
+       hit and row write broadcast registers around the sensor; just north
+       (y 193 to 209 um): best of four and its E9 registers; north end:
+       AXI slave, register file, result registers (y 355 to 367 um) and
+       the droop flag register
    * - channels
      - 12 um to the spine, 11.88 um between north and south banks
      - no rows, wires only

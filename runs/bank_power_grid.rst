@@ -53,3 +53,6 @@ clock buffer moves onto the nearest strap pair over its own row
 bank-route-5). Global routing of bank-route-5 reported no overflow with the
 denser straps. M6 is unchanged, so the straps still take 7% of the tracks
 that cross the columns (review row R3).
+
+Sign-off's own run of the rebuilt bank (bank-signoff-4) reads 0.46% on VDD
+and 0.45% on VSS, against 0.8%.

@@ -594,3 +594,83 @@ diagnosis and the fix.
      - 109 (deck, 601 of 3,002 windows)
      - \-
      - :doc:`top_routing`
+   * - function-3
+     - both
+     - bcaddbc
+     - function checks, coverage at both levels
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`function_checks`
+   * - bank-route-5
+     - ``pcl_bank``
+     - a6c2721
+     - detailed route, 15 iterations (cap)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 18 (router)
+     - \-
+     - :doc:`bank_pass5`
+   * - bank-signoff-4
+     - ``pcl_bank``
+     - 8ce7034
+     - sign-off, whole
+     - -79.4
+     - -8,961
+     - -13.0 (FF)
+     - 0
+     - 18 (router), deck clean
+     - 2,255
+     - :doc:`bank_pass5`
+   * - top-route-3
+     - ``ember_pcl``
+     - 47e3da7
+     - detailed route, converged in 7 iterations
+     - \-
+     - \-
+     - \-
+     - 0
+     - 0 (router)
+     - \-
+     - :doc:`top_pass3`
+   * - top-signoff-3
+     - ``ember_pcl``
+     - 8ce7034
+     - sign-off, whole
+     - -82.3
+     - -2,903
+     - -131.4 (SS, shift), -90.8 (FF)
+     - 0
+     - 0 (router), deck clean
+     - 1,875
+     - :doc:`top_pass3`
+   * - flat-3
+     - both
+     - 8ce7034
+     - flat timing, extracted (top-signoff-3 with bank-signoff-3)
+     - -311.6
+     - -62,840
+     - -86.1 (SS), -90.8 (FF)
+     - \-
+     - \-
+     - \-
+     - :doc:`top_pass3`
+   * - targets-3, scan-3, xcheck-3
+     - both
+     - 8ce7034
+     - layout targets, scan shift, four-state reset, all passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`top_pass3`
+
+The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
+the post-route ECO stage's trials in :doc:`route_eco`.

@@ -46,3 +46,31 @@ The swaps mend setup. They do little for hold, because the hold buffers
 that repair inserts are RVT already and RVT is the slowest threshold the
 flow loads. Hold misses that remain after routing need the repair after
 global routing to see them (see the AXI output record).
+
+Patches lost, and the fix
+-------------------------
+
+In bank-route-5 and top-route-3 the stage kept its swaps, and the database
+it wrote had been extracted in the same session. Extraction drops the
+router's patches, so sign-off's routing check on the top found 16,893
+markers where the router had left none:
+
+.. code-block:: text
+
+     10796 Min Area/M2
+      2268 Min Area/M4
+       985 Min Area/M3
+       920 Corner Spacing/M3
+       815 Min Area/M5
+       711 Corner Spacing/M4
+
+Both sign-off runs were stopped, the router's own database was put back as
+the routed database of both levels, without the swaps, and the final
+stage ran again. The swaps had changed the top's setup in the flow's own
+timing from -56.3 ps to -53.6 ps, and the bank's not at all, so nothing was
+given up. The stage now writes its swaps as a list, and the check applies
+them to the router's own database in a fresh session and saves it before
+it extracts. On the copy of bank-route-4 it applied 82 swaps and gave the
+same figures as above. Its routing on that copy was not checked by
+sign-off: the run was stopped with the others. It has not yet run in a
+whole pass.

@@ -1,15 +1,30 @@
 name,figure,value
+ember_pcl,bench_keys_per_cycle,1
+ember_pcl,bench_latency_cycles,11
+ember_pcl,cell_area_um2,1875.4
+ember_pcl,core_area_um2,289755
+ember_pcl,die_area_um2,292255
+ember_pcl,excepted_endpoints,110
+ember_pcl,exceptions,14
+ember_pcl,hold_slack_ns,-0.131417
+ember_pcl,max_delays_ns,0.84
+ember_pcl,period_ns,0.84
+ember_pcl,power_mw,637.26
+ember_pcl,setup_slack_ns,-0.082281
+ember_pcl,synth_cells,7196
+ember_pcl,timed_endpoints,9973
+ember_pcl,wire_length_um,484678
 pcl_bank,bench_keys_per_cycle,1
 pcl_bank,bench_latency_cycles,11
-pcl_bank,cell_area_um2,2305.21
+pcl_bank,cell_area_um2,2255.13
 pcl_bank,core_area_um2,62360.4
 pcl_bank,die_area_um2,63510.5
-pcl_bank,excepted_endpoints,0
-pcl_bank,exceptions,2
-pcl_bank,hold_slack_ns,-0.015837
+pcl_bank,excepted_endpoints,10304
+pcl_bank,exceptions,4
+pcl_bank,hold_slack_ns,-0.01301
 pcl_bank,period_ns,0.84
-pcl_bank,power_mw,158.026
-pcl_bank,setup_slack_ns,-0.150884
+pcl_bank,power_mw,158.269
+pcl_bank,setup_slack_ns,-0.079368
 pcl_bank,synth_cells,8211
 pcl_bank,timed_endpoints,19006
-pcl_bank,wire_length_um,749053
+pcl_bank,wire_length_um,756356

@@ -81,3 +81,89 @@ Sign-off times one corner a session and met these outputs' hold by
 outputs' hold to sign-off (``constraints/ember_pcl_flow.sdc``), so that the
 repair goes on to the other endpoints. That change came after this pass
 started and is not in its figures.
+
+Detailed route
+--------------
+
+The router ran to its own stop (``DETAILED_ROUTE_END_ITERATION`` 64) on
+7 threads and reached no violation after seven iterations, in 2 h 13 min:
+
+.. code-block:: text
+
+   5653 1232 947 32 1 1 0
+
+The post-route ECO stage then kept 43 threshold-voltage swaps. Its first
+version wrote the database after extracting it, and extraction drops the
+router's patches: sign-off's routing check on that database found 16,893
+markers (10,796 of them minimum area on M2, the rest minimum area on M3 to
+M6 and corner spacing). That sign-off run was stopped, the router's own
+database was restored as the routed database of both levels, without the
+swaps, and the final stage ran again. The stage now applies the swaps to
+the router's own database and writes it before any extraction (see the
+ECO record). With the router's database, sign-off's routing check is clean
+on the top.
+
+Sign-off and flat timing
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-2, flat-2
+     - top-signoff-3, flat-3
+   * - Router markers, routing check
+     - 877
+     - 0, clean
+   * - DRC, LVS
+     - 109 deck markers (top-drc-1), 79 shorts
+     - clean on 601 of 3,002 windows, clean
+   * - Top setup at SS
+     - -53.0 ps (reset to the range bounds)
+     - -82.3 ps (write data to the south-west bank's pins)
+   * - Top hold, shift at SS and func at FF
+     - -110.0 ps, -48.5 ps
+     - -131.4 ps, -90.8 ps
+   * - Top slew pins at SS
+     - 176, worst 577 ps
+     - 134, worst 512 ps
+   * - Flat setup at SS, func
+     - -210.0 ps
+     - -311.6 ps
+   * - Flat shift setup at SS
+     - -284.4 ps
+     - +50.5 ps
+   * - Flat insertion, skew
+     - 635.4 ps, 170.9 ps
+     - 628.8 ps, 220.5 ps
+   * - Bank input budget, worst of four
+     - 640.2 ps
+     - 770.4 ps (``in_wr_data``)
+
+The data-flow placement cleared the routing, and the key now reaches the
+north banks in 642 to 669 ps against 614 to 640 ps before. The write data
+broadcast got worse: each of its registers at the centre drives the pins
+of all four banks through one INVx4 and about 370 um of wire, and flat
+timing reads 1.14 ns of slew at the far bank's first buffer:
+
+.. code-block:: text
+
+     Cap   Slew  Delay   Time   Description
+    21.8  282.5  168.0  768.0 ^ u_ingress.write_data[59]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    76.2  186.0  118.9  912.9 v _11275_/Y (INVx4_ASAP7_75t_R)
+         1136.2  369.9 1282.7 v u_bank_sw/hold15349/A (BUFx2_ASAP7_75t_R)
+                       -311.6   slack (VIOLATED)
+
+The top's own timing sees the bank pin as a Liberty pin of a few fF, so
+its repair left the net alone. The broadcast needs a buffer tree of its own
+per bank, or the bank's pins a transition limit that the repair honours.
+The earliest flat register is now a default action register of the
+best-of-four (408.3 ps), which the placement moved to the centre.
+
+top-signoff-3 ran whole, DRC included, in 75 minutes on 9 workers
+(``patience = 4``). Its verdict lists routing, DRC, LVS and record as
+failed only because ``signoff/pending`` still held their rows
+(``nothing fails under the pending row ... remove the row``), and levels
+because the banks' own run (bank-signoff-3) does not pass. The static drop
+is 0.78% on VDD and 0.68% on VSS, and 0.15% and 0.22% on the sensor's
+rails, against 1.2%.

@@ -11,111 +11,110 @@ thermal and droop sensor interface. A result leaves 11 cycles after its key.
 
 ![Routed top: four banks around the spine, M2 to M7](doc/images/ember_pcl_routed.png)
 
-The routed top above is drawn from its GDS (top-route-2, commit 75c6ed9),
-with the four routed banks of bank-route-4 merged in. The placed top and
-bank of the first pass are in [doc/images/ember_pcl_placed.png](doc/images/ember_pcl_placed.png)
-and [doc/images/pcl_bank_placed.png](doc/images/pcl_bank_placed.png).
+The routed top above is drawn from its GDS (top-route-3), with the four
+routed banks of bank-route-4 merged in.
 
-The design is **not signed off**. Both levels have been taken through clock
-trees, routing and GDS twice. In the second pass the bank's detailed route
-converged (3 router markers, its DRC and LVS pass) and the top's was again
-stopped after four iterations. The sign-off command has been run whole on
-the bank, and on the top with its DRC in a run of its own (top-signoff-2,
-top-drc-1), so that every
-remaining miss is known; they are listed below and in `signoff/pending`.
+The design is **not signed off**. In the third pass the top was placed by
+its data flow, and its detailed route converged to no violation; sign-off's
+routing check on it is clean. The bank was rebuilt with a denser grid, a
+clock buffer per SRAM and no hold check at the SRAMs' data pins. Every
+sign-off check has run whole on each level (bank-signoff-4, top-signoff-3),
+so that every remaining miss is known; they are listed below and in
+`signoff/pending`. Those runs name a few checks as failed that found
+nothing: top-signoff-3's routing, DRC, LVS and record, and
+bank-signoff-4's static drop, because `signoff/pending` still held their
+rows when the runs started. The rows are gone now. top-signoff-3's levels
+check fails because the banks it was built with (bank-signoff-3) do not
+pass.
+
+The two levels of this pass were built side by side, so the top of
+top-route-3 was built and signed off against the bank of bank-route-4, not
+against bank-route-5. Flat timing (flat-3) joins top-signoff-3 with
+bank-signoff-3 for the same reason. The next pass builds the top on the
+bank of bank-route-5.
 
 The RTL is frozen at commit c3dd035 (the last RTL change, in the best-of-four
 compare). After it, an RTL change needs a reason from a report, a review or a
-failing test. No RTL changed in the second pass.
+failing test. No RTL changed in this pass.
 
 ## Targets and results
 
 Figures come from the runs listed in [runs/index.rst](runs/index.rst). The
-bank was built and signed off from commit 2a860d3 (bank-route-4,
-bank-signoff-3), the top from commit 75c6ed9 (top-route-2, top-signoff-2),
-and the project's own checks ran on those runs' netlists and parasitics
-with the scripts of commit 2a860d3 (flat-2, targets-2, scan-2, xcheck-2).
-The top's line and branch counts are from commit 0976e21 (coverage-1).
+bank of bank-route-5 was built from the flow of commit a6c2721 and the top
+of top-route-3 from commit 47e3da7 (merged in 5ecaa6d). Both were signed
+off with the configuration, constraints and testbench of commit 8ce7034
+(bank-signoff-4, top-signoff-3), and the project's own checks ran with the
+scripts of that commit (flat-3, targets-3, scan-3, xcheck-3). The function
+checks are from commit bcaddbc (function-3). Commits after 8ce7034 change
+the top's flow (the test mode net buffered, AXI output hold left to
+sign-off) and the post-route ECO stage; they have not been run through a
+whole pass yet.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-3, top-signoff-2 (bench `+test=workload`) |
-| Key to result latency | at most 12 cycles | 11 | bank-signoff-3, top-signoff-2 |
-| Mutants caught, all and control | 85%, 70% | bank 93.3%, 75%; top 96.7%, 100% | bank-signoff-3, top-signoff-2 |
-| Line and branch coverage | 90% | bank 100% of 89 lines and 15 branches; top 100% of 380 lines and 123 branches | bank-signoff-3, coverage-1 |
-| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-3, top-signoff-2 |
-| Bank outline | 2:1, 53% utilization | 356.4 x 178.2 um, 54.5% routed | bank-signoff-3, targets-2 |
-| Bank routed cell area | | 2,305 um2 (7,803 logic cells, 17,201 placed with taps and buffers) | bank-signoff-3 |
-| Bank setup and hold, extracted | no violation | setup -150.9 ps at SS (write bus to the far tables); hold met at SS, -15.8 ps at FF | bank-signoff-3 |
-| Bank routing, DRC and LVS | clean | 3 router markers; deck clean on the 130 windows it ran; LVS clean | bank-signoff-3 |
-| Bank static IR drop at SS | 0.4% | 1.87% on VDD, 1.61% on VSS | bank-signoff-3 |
-| Bank clock at SS | insertion 595 ps, skew 100 ps | mean arrival 340.6 ps after the pin, skew 111.3 ps; port registers 53.3 ps from the mean against 42 | bank-signoff-3 |
-| Top setup and hold, extracted, bank views | no violation | setup -53.0 ps at SS; hold -110.0 ps at SS in shift, -48.5 ps at FF | top-signoff-2 |
-| Top routing and LVS | clean | 877 router markers, 79 LVS shorts, in the spine | top-signoff-2 |
-| Top DRC | clean | 109 markers in 9 rules on 601 of 3,002 windows, in the spine's south end | top-drc-1 |
-| Top static IR drop at SS, bump map | 1.6% | 0.96% | top-signoff-2 |
-| Top routed cell area, die | | 1,907 um2 (6,685 logic cells); die 788.94 x 370.44 um | top-signoff-2 |
-| Flat timing, both levels, extracted | no violation | func setup -210.0 ps at SS (spine key register to a bank's key register), hold -82.3 ps at SS and -56.3 ps at FF | flat-2 |
-| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 635.4 ps, 170.9 ps | flat-2 |
-| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 614 to 640 ps, outputs 597 to 607 ps | flat-2 |
-| Sensor pins, setup and hold | no violation | setup met; hold +117.5 ps at SS, -12.6 ps at FF | flat-2 |
-| Channels between banks and spine | at most 12 um | 11.988 um, 9.72 um north to south | targets-2 |
-| SLVT share | at most 28% of cells | 0% of 82,722 cells (LVT and RVT only) | targets-2 |
-| Bank M6 over the SRAM columns (R3) | under half the free tracks | 3.2 to 45.6% | targets-2 |
-| Sensor halo | no cell within 4 um | none | targets-2 |
-| Scan chains | 4 per bank, 4 in the spine | all 20 shifted through the routed netlists, longest 517 flops | scan-2 |
-| Four-state reset simulation | no control output unknown | none, on the RTL and on the routed netlists | xcheck-2 |
+| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-4, top-signoff-3 (bench `+test=workload`) |
+| Key to result latency | at most 12 cycles | 11 | bank-signoff-4, top-signoff-3 |
+| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 96.7%, 100% | function-3 |
+| Line and branch coverage | 90% | bank 100% of 89 lines and 15 branches; top 100% of 381 lines and 123 branches | function-3 |
+| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-4, top-signoff-3 |
+| Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,255 um2 | bank-signoff-4 |
+| Bank setup and hold, extracted | no violation | setup -79.4 ps at SS (write row to the tables' addresses); hold -13.0 ps at FF (`scan_in` to a scan input) | bank-signoff-4 |
+| Bank routing, DRC and LVS | clean | 18 router markers (cap of 15 iterations); deck clean on the 130 windows it ran; 4 LVS shorts | bank-signoff-4 |
+| Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS (1.87% and 1.61% before) | bank-signoff-4 |
+| Bank clock at SS | skew 100 ps, port registers within 42 ps | port registers 48.7 ps from the mean (6 of 703 over); clock pin slew 129 ps at TT on one pin against 60 | bank-signoff-4 |
+| Top setup and hold, extracted, bank views | no violation | setup -82.3 ps at SS (write data broadcast to the south-west bank); hold -131.4 ps at SS in shift, -90.8 ps at FF | top-signoff-3 |
+| Top routing, DRC and LVS | clean | router: no violation after 7 iterations; routing check clean; deck clean on the 601 windows it ran; LVS clean | top-route-3, top-signoff-3 |
+| Top static IR drop at SS, bump map | 1.2% | 0.78% on VDD, 0.68% on VSS, 0.15% and 0.22% on the sensor's rails | top-signoff-3 |
+| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 1,875 um2 | top-signoff-3 |
+| Flat timing, both levels, extracted | no violation | func setup -311.6 ps at SS (write data broadcast to the south banks), hold -86.1 ps at SS and -90.8 ps at FF; shift setup +50.5 ps, hold -131.4 ps at SS | flat-3 |
+| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 628.8 ps, 220.5 ps | flat-3 |
+| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 642 to 770 ps, outputs 602 to 642 ps | flat-3 |
+| Sensor pins, setup and hold | no violation | setup met; hold +109.2 ps at SS, -19.1 ps at FF | flat-3 |
+| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed | targets-3 |
+| Scan chains | 4 per bank, 4 in the spine | all 20 of the top (with bank-route-4's banks) and the 4 of bank-route-5 shifted through the routed netlists | scan-3 |
+| Four-state reset simulation | no control output unknown | none, on the RTL and on the routed netlists of both banks | xcheck-3 |
 
 ## What is open
 
 Every miss of the sign-off command stands in `signoff/pending` with its
 figure, and the project's own checks have keys without a colon there.
 
-- Timing. The bank misses setup by 151 ps on its 256-bit write bus, from
-  the write data register at the spine edge to the data pins of the far
-  columns, where hold buffers for the SRAMs' 50 ps of data hold sit in the
-  path; no repair after routing was run. Flat across both levels, setup
-  misses by 210 ps at SS (spine key registers to the banks' key
-  registers) and hold by 82 ps. The top's hold repair after global routing
-  stopped after 34 buffers at -142.6 ps on the AXI outputs, and shift hops
-  from the sensor interface into the AXI row words miss hold by 110 ps.
-- Clock tree. The spine is now balanced to the banks by measurement (the
-  clock balance stage), and flat insertion is 635 ps against 595 ps with
-  171 ps of skew, from 743 ps and 286 ps. The latest registers are the range
-  checkers' gated bounds, and the earliest the best-of-four registers. The
-  bank's own tree takes 340.6 ps from its pin; its leaves still reach
-  143 ps of slew at TT against 60 ps, and its port registers stand up to
-  53 ps from their mean against 42 ps.
-- Port budgets. Inputs take 614 to 640 ps of the 520 ps budget and outputs
-  597 to 607 ps of 560 ps, in all four placements.
-- Routing. The bank's route is clean but for 3 markers. The top's detailed
-  route stops after four iterations and keeps 877 markers and 79 LVS
-  shorts in the spine's south end and at the AXI registers.
-- Static drop. 1.87% in the bank against its 0.4% share, worst at clock
-  buffers stacked at the channels' edges, where the M2 rails are fed from
-  M5 straps 5.4 um apart through single-cut stacks. The top's 0.96% meets
-  its 1.6%; it read 12.6% while each bank's supply pins were single
-  full-width shapes, into whose centres the drop analysis feeds a block's
-  current.
-- Slew. 176 pins over the limit at the top, worst at the inputs of the AXI
-  and sensor clock muxes and the divider's clock gate; 47 in the bank.
-- The top's DRC: 109 markers of the deck, at the router's markers in the
-  spine's south end (top-drc-1, run apart from the other checks). The
-  top's row in `runs/signoff.csv` needs a whole run, which was not made.
+- Write broadcast. The spine's write data registers now sit at the centre
+  and each drives the four banks' pins through one inverter and about
+  370 um of wire, with 1.14 ns of slew at the far bank's first buffer in
+  flat timing. The top misses setup by 82 ps on it, flat timing by 312 ps, and
+  the banks' input budget reads up to 770 ps against 520 ps.
+- Bank timing. The write bus no longer misses (it was -150.9 ps); setup now
+  misses by 79 ps from the write command registers to the tables' address
+  pins, where hold buffers sit on the way and the SRAMs' own clock buffers
+  bring their clock about 50 ps ahead of the flops.
+- Hold. Shift hops from the sensor interface's synchronizers into the AXI
+  row words miss by up to 131 ps; the chains cross from one clock's tree to
+  another there.
+- Clock tree. Flat insertion is 629 ps against 595 ps and skew 221 ps
+  against 100 ps; the top's port registers stand up to 104 ps from their
+  mean, and the spine's broadcast registers see 309 ps of clock slew at TT.
+- Slew. 134 pins over the limit at the top, worst at the clock muxes'
+  select inputs from `test_mode`, whose net the flow now buffers (not yet
+  run); 40 in the bank, on data nets.
+- Bank routing. The bank's router stopped at its cap of 15 iterations with
+  18 markers, and LVS finds 4 shorts among them.
 
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the
-four-state reset simulation and its planted fault, the sign-off command's
-function checks (design, testbench and mutants) at both levels, the bank
+four-state reset simulation and its planted fault, the SRAM models' write
+data check on its bad input, the sign-off command's function checks
+(design, testbench, mutants and coverage) at both levels, the bank
 flow through detailed placement with the floorplan and scan target check
 (and that check's planted faults), the top's synthesis against the placed
-bank, and the early sign-off run of each level. It takes about 15 minutes.
+bank, and the early sign-off run of each level. It takes about 20 minutes.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command whole on the bank and then on the top, and runs the
-project's own checks. It takes about four hours on 15 cores, of which the
-bank's detailed route takes 90 minutes and the top's about 100.
+project's own checks. It takes about six hours on 15 cores, of which the
+bank's detailed route takes about two hours and the top's about two and a
+quarter, and the top's sign-off run about 80 minutes.
 
 | Target | What it does |
 | --- | --- |
@@ -128,7 +127,9 @@ bank's detailed route takes 90 minutes and the top's about 100.
 | `make flat-timing`, `flat-timing-bad` | Flat timing across both levels in `sta`, both modes and corners, and its bad inputs |
 | `make targets-check`, `targets-check-bad` | Layout targets that the sign-off command does not measure, and their bad inputs |
 | `make bank-check` | Floorplan and scan targets on the placed bank |
-| `make handoff` | Hand-off views of both levels in `build/handoff` (GDS, LEF, Liberty, netlist, SPEF, SDC) |
+| `make bank-route-eco`, `make top-route-eco` | Post-route ECO by threshold-voltage swaps on the routed database, kept only if a fresh session times them better |
+| `make write-hold-bad` | The SRAM models' write data check stopping a run with back-to-back writes |
+| `make handoff`, `make handoff-bad` | Hand-off views of both levels and the sensor in `build/handoff`, each read back in the tool that uses it, and the read-back failing on a damaged copy |
 | `make top-image-routed` | The routed top's picture from its GDS |
 | `make sensor-views` | Regenerates the sensor's Liberty views and loads every view |
 
