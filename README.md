@@ -45,10 +45,10 @@ of top-route-3 from commit 47e3da7 (merged in 5ecaa6d). Both were signed
 off with the configuration, constraints and testbench of commit 8ce7034
 (bank-signoff-4, top-signoff-3), and the project's own checks ran with the
 scripts of that commit (flat-3, targets-3, scan-3, xcheck-3). The function
-checks are from commit bcaddbc (function-3). Commits after 8ce7034 change
-the top's flow (the test mode net buffered, AXI output hold left to
-sign-off) and the post-route ECO stage; they have not been run through a
-whole pass yet.
+checks are from commit bcaddbc (function-3). The main line also holds flow
+changes that top-route-3 did not use (commit 5cd25bc: the test mode net
+buffered, AXI output hold left to sign-off) and the post-route ECO stage's
+rewrite (commit f0b2d80); neither has run through a whole pass yet.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
