@@ -86,6 +86,14 @@ export SCAN_NOT_LAST         = *_sync*stage*
 
 export POST_DETAIL_PLACE_TCL = flow/scripts/top_place_repair.tcl
 
+# Electrical repair margins
+# The repair after placement and after global routing judges slew and
+# capacitance on estimated wires, and sign-off's extraction read 134 pins
+# over the 320 ps slew limit at SS that the repair had passed
+# (top-signoff-3). The repair now aims 20% inside both limits.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # Routing
 # M8 and M9 carry power only.
 export MIN_ROUTING_LAYER = M2

@@ -50,7 +50,7 @@ TOP_TAPCELL_VARS   := MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y
 TOP_PDN_VARS       := PDN_TCL
 TOP_GP_VARS        := PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN POST_GLOBAL_PLACE_TCL \
                       SCAN_FIRST SCAN_CHAINS SCAN_SIDE_BY_SIDE SCAN_NOT_LAST
-TOP_DETAIL_VARS    := POST_DETAIL_PLACE_TCL
+TOP_DETAIL_VARS    := POST_DETAIL_PLACE_TCL SLEW_MARGIN CAP_MARGIN
 TOP_CTS_VARS       := PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING TOP_FLOW_SDC CTS_ARGS \
                       SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 TOP_GRT_VARS       := MIN_CLK_ROUTING_LAYER SKIP_INCREMENTAL_REPAIR SKIP_REPORT_METRICS
@@ -71,14 +71,14 @@ TOP_CTS_SETTINGS       = grep -E '$(call top_pattern,$(TOP_CTS_VARS))' $(TOP_CON
 TOP_GRT_SETTINGS       = grep -E '$(call top_pattern,$(TOP_GRT_VARS))' $(TOP_CONFIG) || true
 TOP_ROUTE_SETTINGS     = grep -E '$(call top_pattern,$(TOP_ROUTE_VARS))' $(TOP_CONFIG) || true
 TOP_FINAL_SETTINGS     = grep -E '$(call top_pattern,$(TOP_FINAL_VARS))' $(TOP_CONFIG) || true
-TOP_VIEW_SETTINGS      = echo $(TOP_BANK_DB) $(TOP_BANK_SPEF) $(TOP_BANK_TREE)
+TOP_VIEW_SETTINGS      = echo $(TOP_BANK_DB) $(TOP_BANK_SPEF) $(TOP_BANK_TREE) $(BANK_INPUT_SLEW)
 
 # Bank abstract, one session per corner
 $(eval $(call flow_stage,$(TOP_STAMPS),bank_views,\
   for corner in ss tt ff; do \
     VIEW_DESIGN=pcl_bank VIEW_DB=$(TOP_BANK_DB) VIEW_SPEF=$(TOP_BANK_SPEF) VIEW_TREE=$(TOP_BANK_TREE) \
     VIEW_SDC=constraints/pcl_bank_func.sdc VIEW_CORNER=$$$$corner VIEW_DIR=$(TOP_BANK_VIEWS) VIEW_PIN_SEGMENT=10.8 \
-    DONT_USE_CELLS='$(TOP_DONT_USE)' \
+    VIEW_INPUT_SLEW=$(BANK_INPUT_SLEW) DONT_USE_CELLS='$(TOP_DONT_USE)' \
     openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/block_views.tcl \
       > $(TOP_BANK_VIEWS).$$$$corner.log 2>&1 || { tail -20 $(TOP_BANK_VIEWS).$$$$corner.log; exit 1; }; \
   done,,\
@@ -138,9 +138,21 @@ $(eval $(call flow_stage,$(TOP_STAMPS),clock_balance,\
   test -f $(TOP_RESULTS)/4_2_clock_balance.done,cts,\
   flow/scripts/top_clock_balance.tcl $(TOP_BALANCE_MEAN),echo $(TOP_BALANCE_VARS)))
 
+# Shift-mode hold repair
+# flow/scripts/top_scan_hold.tcl repairs hold with the shift mode's own
+# constraints, where the AXI and sensor registers take clk_core through the
+# test muxes. It rewrites 4_cts.odb and leaves 4_3_scan_hold.done behind.
+TOP_SCAN_HOLD_VARS := SCAN_HOLD_SDC=constraints/ember_pcl_scan.sdc SCAN_HOLD_MARGIN=20
+$(eval $(call flow_stage,$(TOP_STAMPS),scan_hold,\
+  rm -f $(TOP_RESULTS)/4_3_scan_hold.done && \
+  $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_scan_hold.tcl RUN_LOG_NAME_STEM=4_3_scan_hold \
+    $(TOP_SCAN_HOLD_VARS) && \
+  test -f $(TOP_RESULTS)/4_3_scan_hold.done,clock_balance,\
+  flow/scripts/top_scan_hold.tcl constraints/ember_pcl_scan.sdc,echo $(TOP_SCAN_HOLD_VARS)))
+
 # Global route, detailed route and fill
 $(eval $(call flow_stage,$(TOP_STAMPS),grt,\
-  $$(TOP_ORFS) do-5_1_grt,clock_balance,,$$(TOP_GRT_SETTINGS)))
+  $$(TOP_ORFS) do-5_1_grt,scan_hold,,$$(TOP_GRT_SETTINGS)))
 $(eval $(call flow_stage,$(TOP_STAMPS),route,\
   $$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt,,$$(TOP_ROUTE_SETTINGS)))
 
@@ -187,13 +199,14 @@ TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
            $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
            $(TOP_BANK_VIEWS)/pcl_bank.lef views/pcl_sensor.lef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-clock-balance top-grt top-route top-route-eco top-final top-image \
+.PHONY: top-synth top-floorplan top-place top-cts top-clock-balance top-scan-hold top-grt top-route top-route-eco top-final top-image \
         top-image-routed
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/pdn.done
 top-place: $(TOP_STAMPS)/place_detail.done
 top-cts: $(TOP_STAMPS)/cts.done
 top-clock-balance: $(TOP_STAMPS)/clock_balance.done
+top-scan-hold: $(TOP_STAMPS)/scan_hold.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
 top-route-eco: $(TOP_STAMPS)/route_eco.done

@@ -120,17 +120,21 @@ $(eval $(call flow_stage,$(BANK_STAMPS),final,\
 
 # Routed bank views for sign-off and hand-off
 # One session per corner, with the routed bank's extracted parasitics.
-BANK_VIEWS_DIR := $(BANK_WORK)/views
+# BANK_INPUT_SLEW is the transition limit that the views give the bank's
+# data input pins (see flow/scripts/block_views.tcl); the bank's own
+# constraints drive each input with a BUFx4.
+BANK_VIEWS_DIR  := $(BANK_WORK)/views
+BANK_INPUT_SLEW := 150
 
 $(eval $(call flow_stage,$(BANK_STAMPS),views,\
   for corner in ss tt ff; do \
     VIEW_DESIGN=pcl_bank VIEW_DB=$(BANK_RESULTS)/6_final.odb VIEW_SPEF=$(BANK_RESULTS)/6_final.spef \
     VIEW_SDC=constraints/pcl_bank_func.sdc VIEW_CORNER=$$$$corner VIEW_DIR=$(BANK_VIEWS_DIR) VIEW_PIN_SEGMENT=10.8 \
-    DONT_USE_CELLS='$(BANK_DONT_USE)' \
+    VIEW_INPUT_SLEW=$(BANK_INPUT_SLEW) DONT_USE_CELLS='$(BANK_DONT_USE)' \
     openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/block_views.tcl \
       > $(BANK_VIEWS_DIR).$$$$corner.log 2>&1 || { tail -20 $(BANK_VIEWS_DIR).$$$$corner.log; exit 1; }; \
   done,final,\
-  flow/scripts/block_views.tcl constraints/pcl_bank_func.sdc,true))
+  flow/scripts/block_views.tcl constraints/pcl_bank_func.sdc,echo VIEW_INPUT_SLEW=$(BANK_INPUT_SLEW)))
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-route-eco bank-final bank-views bank-check \
         bank-check-bad bank-picture

@@ -81,6 +81,34 @@ if {$tree} {
 # Write the timing view
 write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib
 
+# Input transition limit
+# The block is timed with a BUFx4 driving each input pin, so its budgets
+# hold only for a sharp edge at the pin. The timing model gives the pins a
+# few fF and no limit, so the level above saw no fault in a write data net
+# that reached the far bank's pins with 1.14 ns of slew at SS (flat-3).
+# With VIEW_INPUT_SLEW (ps) every data input pin gets that max_transition,
+# which the level above's repair and its sign-off then hold to. The clock
+# pin keeps none; the clock tree's own slew limit covers it.
+if {[info exists ::env(VIEW_INPUT_SLEW)] && $::env(VIEW_INPUT_SLEW) ne ""} {
+  set limit $::env(VIEW_INPUT_SLEW)
+  if {![string is double -strict $limit] || $limit <= 0} {
+    error "block_views: VIEW_INPUT_SLEW '$limit' is not a transition time"
+  }
+  set file [open $view_dir/${design}_$corner.lib]
+  set text [read $file]
+  close $file
+  set pattern {(\n( *)pin\("[^"]+"\) \{\n *direction : input;)(\n *capacitance)}
+  set limited [regsub -all $pattern $text "\\1\n\\2  max_transition : [format %.1f $limit];\\3" text]
+  set inputs [regexp -all {\n *direction : input;} $text]
+  if {$limited == 0} {
+    error "block_views: found no data input pin in the model to limit"
+  }
+  set file [open $view_dir/${design}_$corner.lib w]
+  puts -nonewline $file $text
+  close $file
+  puts "block_views: max_transition $limit ps on $limited data input pins ($inputs input groups in all)"
+}
+
 # Drop the clock tree of a placed block
 # Its clock gates still drive every sink unbuffered, so the model's clock
 # tree paths came to 1.8 to 3.4 ns at SS, and the timer took them off every

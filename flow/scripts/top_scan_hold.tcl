@@ -1,0 +1,54 @@
+# Shift-mode hold repair after the clock tree
+
+# In shift, test_mode turns the AXI and sensor clock muxes to clk_core, so
+# the AXI registers' clock runs through the mux and the AXI tree, about
+# 320 ps after the core leaves at SS. The flow's own constraints time the
+# shift hops in the functional clocks, where the AXI registers' clock comes
+# through the divider instead, so its hold repair never saw that skew: the
+# hops from the sensor interface's synchronizers into the AXI row words
+# missed hold by 131 ps at SS in shift (top-signoff-3). This session loads
+# the balanced tree with the shift mode's own constraints (test_mode and
+# scan_en at 1), both corners, and repairs hold on placement wires with a
+# margin for the wires that routing adds. Setup in shift has a 5 ns period;
+# the functional setup of the same hops is timed again by the repair after
+# global routing.
+#
+# Environment, beside the flow's: SCAN_HOLD_SDC (the shift constraints),
+# SCAN_HOLD_MARGIN (ps).
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# The shift constraints measure their port budgets from the built tree.
+set sdc $::env(RESULTS_DIR)/4_3_scan_hold.sdc
+set file [open $sdc w]
+puts $file "set ::clock_tree_built 1"
+puts $file "source $::env(SCAN_HOLD_SDC)"
+close $file
+load_design 4_cts.odb 4_3_scan_hold.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set_dont_use $::env(DONT_USE_CELLS)
+
+puts "top_scan_hold: before repair"
+report_worst_slack -min
+report_tns -min
+set before [sta::worst_slack_cmd min]
+
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -setup_margin 0
+
+detailed_placement
+global_connect
+estimate_parasitics -placement
+puts "top_scan_hold: after repair"
+report_worst_slack -min
+report_tns -min
+report_check_types -max_slew -max_capacitance -violators
+set after [sta::worst_slack_cmd min]
+puts [format "top_scan_hold: shift hold %.1f ps before, %.1f ps after" \
+  [sta::time_sta_ui $before] [sta::time_sta_ui $after]]
+
+orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+
+# The flow's run target pipes the session through tee, so the stage looks
+# for this file as well as the exit status.
+set done [open $::env(RESULTS_DIR)/4_3_scan_hold.done w]
+close $done
