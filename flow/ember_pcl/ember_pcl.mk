@@ -126,13 +126,16 @@ $(eval $(call flow_stage,$(TOP_STAMPS),cts,\
 # takes buffers out of the spine's delay chain (or adds them) so that the
 # core mean meets the banks' registers. The bank's own mean comes from the
 # routed bank's extracted views, so this stage waits for them; the pin
-# correlation is the one found on the last routed top. It rewrites
-# 4_cts.odb and leaves 4_2_clock_balance.done behind on success.
+# correlation is the one found on the last routed top. It starts from the
+# tree stage's own database (4_1_cts.odb), so that it runs the same way
+# again, writes 4_cts.odb and a copy, 4_2_clock_balance.odb, and leaves
+# 4_2_clock_balance.done behind on success.
 TOP_BALANCE_MEAN := $(BANK_VIEWS_DIR)/pcl_bank_ss.mean
 TOP_BALANCE_VARS := BALANCE_BANK_MEAN=$(TOP_BALANCE_MEAN) BALANCE_PIN_CORRELATION=23 BALANCE_TOLERANCE=12
 $(TOP_STAMPS)/clock_balance.done: $(BANK_STAMPS)/views.done
 $(eval $(call flow_stage,$(TOP_STAMPS),clock_balance,\
   rm -f $(TOP_RESULTS)/4_2_clock_balance.done && \
+  cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb && \
   $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_clock_balance.tcl RUN_LOG_NAME_STEM=4_2_clock_balance \
     $(TOP_BALANCE_VARS) && \
   test -f $(TOP_RESULTS)/4_2_clock_balance.done,cts,\
@@ -141,10 +144,13 @@ $(eval $(call flow_stage,$(TOP_STAMPS),clock_balance,\
 # Shift-mode hold repair
 # flow/scripts/top_scan_hold.tcl repairs hold with the shift mode's own
 # constraints, where the AXI and sensor registers take clk_core through the
-# test muxes. It rewrites 4_cts.odb and leaves 4_3_scan_hold.done behind.
+# test muxes. It starts from the balanced tree (4_2_clock_balance.odb), so
+# that it runs the same way again, rewrites 4_cts.odb and leaves
+# 4_3_scan_hold.done behind.
 TOP_SCAN_HOLD_VARS := SCAN_HOLD_SDC=constraints/ember_pcl_scan.sdc SCAN_HOLD_MARGIN=20
 $(eval $(call flow_stage,$(TOP_STAMPS),scan_hold,\
   rm -f $(TOP_RESULTS)/4_3_scan_hold.done && \
+  cp $(TOP_RESULTS)/4_2_clock_balance.odb $(TOP_RESULTS)/4_cts.odb && \
   $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_scan_hold.tcl RUN_LOG_NAME_STEM=4_3_scan_hold \
     $(TOP_SCAN_HOLD_VARS) && \
   test -f $(TOP_RESULTS)/4_3_scan_hold.done,clock_balance,\

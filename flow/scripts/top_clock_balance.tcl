@@ -228,6 +228,7 @@ puts [format "top_clock_balance: bank registers at %.1f ps, core registers at %.
   $banks [top_mean $core_pins] $low $high [top_mean $axi_pins]]
 
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
+orfs_write_db $::env(RESULTS_DIR)/4_2_clock_balance.odb
 orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
 
 # The flow's run target pipes the session through tee, so the stage looks

@@ -299,18 +299,54 @@ proc top_axi_mean {} {
   }
   return [expr {$total / max($count, 1)}]
 }
+#
+# The divider's clock gate stands with the AXI registers, about 270 um north
+# of the delay chain at the port. Fed straight from a chain net, its clock
+# pin saw 709 ps of slew on placement wires and 431 ps at TT after
+# extraction (top-signoff-3), and the gate's own delay at FF rose to 243 ps.
+# A repeater every 80 um or less now carries the edge from the chain to the
+# gate, as the bank trunk does, and the tap is chosen with the repeaters in
+# place.
 set divider_pin u_axi_divider.u_gate.u_icg/CLK
 set divider_clock [[$block findInst u_axi_divider.u_gate.u_icg] findITerm CLK]
-set axi_branch [expr {[top_axi_mean] - [top_arrival $divider_pin]}]
-set divider_target [expr {[top_spine_mean] - $axi_branch}]
+lassign [$divider_clock getAvgXY] found gate_x gate_y
+set length [expr {abs($gate_x - $root_x) + abs($gate_y - $root_y)}]
+set stages [expr {max(1, int(ceil($length / 80000.0)))}]
+set repeater_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set previous ""
+set divider_feed ""
+for {set index 1} {$index <= $stages} {incr index} {
+  set fraction [expr {0.97 * $index / $stages}]
+  set x [expr {int($root_x + ($gate_x - $root_x) * $fraction)}]
+  set y [expr {int($root_y + ($gate_y - $root_y) * $fraction)}]
+  set repeater [odb::dbInst_create $block $repeater_master axi_divider_clock_repeater_$index]
+  $repeater setLocation [expr {min(max($x, 2000), [[$block getDieArea] xMax] - 8000)}] $y
+  $repeater setPlacementStatus PLACED
+  if {$previous eq ""} {
+    set divider_feed [$repeater findITerm A]
+  } else {
+    [$repeater findITerm A] connect $previous
+  }
+  set previous [odb::dbNet_create $block axi_divider_clock_$index]
+  $previous setSigType CLOCK
+  [$repeater findITerm Y] connect $previous
+}
+$divider_clock disconnect
+$divider_clock connect $previous
+puts [format "top_cts: divider clock gate %.0f um from the port, %d repeaters" [expr {$length / 1000.0}] $stages]
+
 set candidates [list $port_net]
 for {set index 1} {$index <= $stage} {incr index} {
   lappend candidates [$block findNet spine_clock_delay_${index}_net]
 }
+$divider_feed connect $port_net
+estimate_parasitics -placement
+set axi_branch [expr {[top_axi_mean] - [top_arrival $divider_pin]}]
+set divider_target [expr {[top_spine_mean] - $axi_branch}]
 set best ""
 foreach net $candidates {
-  $divider_clock disconnect
-  $divider_clock connect $net
+  $divider_feed disconnect
+  $divider_feed connect $net
   estimate_parasitics -placement
   set error [expr {abs([top_arrival $divider_pin] - $divider_target)}]
   if {$best eq "" || $error < $best_error} {
@@ -318,8 +354,8 @@ foreach net $candidates {
     set best_error $error
   }
 }
-$divider_clock disconnect
-$divider_clock connect $best
+$divider_feed disconnect
+$divider_feed connect $best
 estimate_parasitics -placement
 puts [format "top_cts: AXI branch %.1f ps, divider target %.1f ps, divider on %s" \
   $axi_branch $divider_target [$best getName]]

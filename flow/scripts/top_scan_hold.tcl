@@ -13,6 +13,15 @@
 # the functional setup of the same hops is timed again by the repair after
 # global routing.
 #
+# Only the scan inputs are repaired. In shift every scan flop takes SI, and
+# the scan flops' library times hold at D whatever SE is, so the session
+# also saw the functional paths from the core registers into the AXI
+# registers as shift hold misses. Repaired as well, they put 11 hold
+# buffers into the AXI read path, whose functional setup then read -397 ps
+# at the start of the repair after global routing (top-route-4). The other
+# data pins take no hold check in this session; their functional hold is
+# repaired after global routing.
+#
 # Environment, beside the flow's: SCAN_HOLD_SDC (the shift constraints),
 # SCAN_HOLD_MARGIN (ps).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -27,6 +36,21 @@ load_design 4_cts.odb 4_3_scan_hold.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
+
+set other_pins {}
+set scan_pins 0
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin lib_pin_name] eq "SI"} {
+    incr scan_pins
+  } else {
+    lappend other_pins $pin
+  }
+}
+if {$scan_pins == 0} {
+  error "top_scan_hold: no scan input found among the registers' data pins"
+}
+set_false_path -hold -to $other_pins
+puts "top_scan_hold: hold repaired at $scan_pins scan inputs, [llength $other_pins] other data pins left to the functional repair"
 
 puts "top_scan_hold: before repair"
 report_worst_slack -min
