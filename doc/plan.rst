@@ -143,6 +143,13 @@ action writes at E3, E5 and E7 all find their own command in that register.
 Because that register never changes at an edge where an SRAM writes, the
 bank's constraints take no hold check at the SRAMs' data pins, and the SRAM
 simulation models stop any run in which the data changes at a write edge.
+The bank's constraints drive every input with a BUFx4, so its input budget
+holds only for a sharp edge at the pin. The bank's timing views therefore
+give every data input pin a 150 ps ``max_transition``, which the top's
+repair and sign-off hold to; the clock pin keeps none. Without it the top's
+repair saw each pin as a few fF with no limit and left the write data
+broadcast reaching the far bank with 1.14 ns of slew at SS (flat-3).
+
 A stride-table write to row 64 or above does nothing, although the AXI slave
 already rejects such a commit. The action SRAM is read only for a key with a
 hit. Data registers have no reset. The valids, the rule-enable vector,
@@ -517,7 +524,10 @@ the SDC defines it on the gate's output with edges 1, 2 and 5 of
 ``clk_core``. A clock taken from the phase register's output would let the
 AXI registers see the core registers' new values at the same edge in
 simulation, one cycle earlier than in silicon. The divider is fed from an
-early point of the spine's delay chain, left out of the spine's tree. The
+early point of the spine's delay chain, left out of the spine's tree,
+through a BUFx12 repeater every 80 um or less: the gate stands with the AXI
+registers about 270 um north of the chain, and on one unbuffered wire its
+clock pin saw 431 ps of slew at TT (top-signoff-3). The
 gate, the test mux and the AXI tree take about 280 ps, so the divider's gate
 is clocked at about 350 ps and the AXI registers land within 30 ps of the
 core registers' mean arrival. The forwarded clock leaves through the AXI
@@ -527,7 +537,12 @@ tree's root and its port buffer at about the AXI registers' own arrival.
 and the AXI port delays count from it at the pin. ``clk_sense`` has its own
 small tree from the north end to the sensor interface. In ``scan_shift``,
 ``test_mode`` selects ``clk_core`` for the AXI and sensor domains, so every
-register shifts on ``clk_scan``.
+register shifts on ``clk_scan``. There the AXI registers' clock runs through
+the test mux and the AXI tree, about 320 ps after the core leaves at SS, so
+every chain hop from a core register into an AXI register needs hold delay
+that the functional clocks never ask for. A stage after the clock balance
+repairs hold at the scan inputs with the shift mode's own constraints; the
+other data pins keep the functional repair after global routing.
 
 Resets
 ------
