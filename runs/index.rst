@@ -671,6 +671,61 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`top_pass3`
+   * - bank-signoff-5
+     - ``pcl_bank``
+     - 7320356
+     - sign-off, whole, on bank-route-5 after the rewritten post-route ECO (36 hold swaps)
+     - -92.7
+     - -9,869
+     - -13.0 (FF)
+     - 0
+     - 18 (router), deck clean
+     - 2,255
+     - :doc:`top_pass4`
+   * - bank-route-6a
+     - ``pcl_bank``
+     - 7320356 with the settings in the record
+     - global route, stopped: repair margins of 20% put 2,479 hold buffers in after the tree
+     - -135.9 (estimate, start of repair)
+     - -7,416
+     - \-
+     - 0
+     - \-
+     - \-
+     - :doc:`bank_pass6`
+   * - bank-route-6
+     - ``pcl_bank``
+     - 7320356 with the settings in the record
+     - detailed route from bank-route-5's global route, stopped after 21 iterations at 19 markers
+     - \-
+     - \-
+     - \-
+     - 0
+     - 19 (router)
+     - \-
+     - :doc:`bank_pass6`
+   * - top-route-4a
+     - ``ember_pcl``
+     - 7320356
+     - global route, stopped: shift hold buffers in the AXI read path, divider clock on one 272 um wire
+     - -90.2 (estimate, after repair)
+     - -21,564
+     - -164.8 (estimate, stopped)
+     - 0
+     - \-
+     - \-
+     - :doc:`top_pass4`
+   * - top-route-4
+     - ``ember_pcl``
+     - f5afc44, a033785 from detailed routing
+     - detailed route on bank-route-5 after its ECO
+     - -106.6 (estimate, after repair)
+     - -11,384
+     - -200.6 (estimate, two-corner artefact)
+     - 0
+     - see the record
+     - \-
+     - :doc:`top_pass4`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

@@ -11,27 +11,21 @@ thermal and droop sensor interface. A result leaves 11 cycles after its key.
 
 ![Routed top: four banks around the spine, M2 to M7](doc/images/ember_pcl_routed.png)
 
-The routed top above is drawn from its GDS (top-route-3), with the four
-routed banks of bank-route-4 merged in.
+The routed top above is drawn from its GDS (top-route-4), with the four
+routed banks of bank-route-5 merged in.
 
-The design is **not signed off**. In the third pass the top was placed by
-its data flow, and its detailed route converged to no violation; sign-off's
-routing check on it is clean. The bank was rebuilt with a denser grid, a
-clock buffer per SRAM and no hold check at the SRAMs' data pins. Every
-sign-off check has run whole on each level (bank-signoff-4, top-signoff-3),
-so that every remaining miss is known; they are listed below and in
-`signoff/pending`. Those runs name a few checks as failed that found
-nothing: top-signoff-3's routing, DRC, LVS and record, and
-bank-signoff-4's static drop, because `signoff/pending` still held their
-rows when the runs started. The rows are gone now. top-signoff-3's levels
-check fails because the banks it was built with (bank-signoff-3) do not
-pass.
-
-The two levels of this pass were built side by side, so the top of
-top-route-3 was built and signed off against the bank of bank-route-4, not
-against bank-route-5. Flat timing (flat-3) joins top-signoff-3 with
-bank-signoff-3 for the same reason. The next pass builds the top on the
-bank of bank-route-5.
+The design is **not signed off**. In the fourth pass the top was rebuilt on
+the bank of bank-route-5, with a 150 ps transition limit at every bank data
+input pin (the write data broadcast had reached the far bank with 1.14 ns
+of slew), a hold repair in shift mode for the chain hops into the AXI
+registers, and the AXI divider's clock input repeated every 80 um. Its
+detailed route converged to no violation in seven iterations. Its sign-off
+run (top-signoff-4) had not ended when this page was written; the top's
+sign-off figures below are still those of top-signoff-3, on the third
+pass's layout. The bank's database went through the rewritten post-route
+ECO stage in this pass, and its sign-off (bank-signoff-5) reads setup 13 ps
+worse than before the ECO's swaps; the top's ECO stage now makes no swap.
+Every miss is listed below and in `signoff/pending`.
 
 The RTL is frozen at commit c3dd035 (the last RTL change, in the best-of-four
 compare). After it, an RTL change needs a reason from a report, a review or a
@@ -40,30 +34,31 @@ failing test. No RTL changed in this pass.
 ## Targets and results
 
 Figures come from the runs listed in [runs/index.rst](runs/index.rst). The
-bank of bank-route-5 was built from the flow of commit a6c2721 and the top
-of top-route-3 from commit 47e3da7 (merged in 5ecaa6d). Both were signed
-off with the configuration, constraints and testbench of commit 8ce7034
-(bank-signoff-4, top-signoff-3), and the project's own checks ran with the
-scripts of that commit (flat-3, targets-3, scan-3, xcheck-3). The function
-checks are from commit bcaddbc (function-3). The main line also holds flow
-changes that top-route-3 did not use (commit 5cd25bc: the test mode net
-buffered, AXI output hold left to sign-off) and the post-route ECO stage's
-rewrite (commit f0b2d80); neither has run through a whole pass yet.
+bank of bank-route-5 was built from the flow of commit a6c2721 and then
+went through the post-route ECO stage of commit f0b2d80 in this pass; the
+main line's bank flow rebuilds that database. bank-signoff-5 ran with the
+configuration, constraints and testbench of commit 7320356. The top of
+top-route-4 was built from commit f5afc44, with the ECO setting of commit
+a033785 from detailed routing on. The top's sign-off and the project's own
+checks across both levels (top-signoff-3, flat-3, targets-3, scan-3,
+xcheck-3) are from commit 8ce7034, on the third pass's top with the banks
+of bank-route-4. The function checks are from commit bcaddbc (function-3).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-4, top-signoff-3 (bench `+test=workload`) |
-| Key to result latency | at most 12 cycles | 11 | bank-signoff-4, top-signoff-3 |
-| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 96.7%, 100% | function-3 |
+| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-5, top-signoff-3 (bench `+test=workload`) |
+| Key to result latency | at most 12 cycles | 11 | bank-signoff-5, top-signoff-3 |
+| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 96.7%, 100% | function-3, bank-signoff-5 |
 | Line and branch coverage | 90% | bank 100% of 89 lines and 15 branches; top 100% of 381 lines and 123 branches | function-3 |
-| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-4, top-signoff-3 |
-| Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,255 um2 | bank-signoff-4 |
-| Bank setup and hold, extracted | no violation | setup -79.4 ps at SS (write row to the tables' addresses); hold -13.0 ps at FF (`scan_in` to a scan input) | bank-signoff-4 |
-| Bank routing, DRC and LVS | clean | 18 router markers (cap of 15 iterations); deck clean on the 130 windows it ran; 4 LVS shorts | bank-signoff-4 |
-| Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS (1.87% and 1.61% before) | bank-signoff-4 |
-| Bank clock at SS | skew 100 ps, port registers within 42 ps | port registers 48.7 ps from the mean (6 of 703 over); clock pin slew 129 ps at TT on one pin against 60 | bank-signoff-4 |
+| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-5, top-signoff-3 |
+| Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,255 um2 | bank-signoff-5 |
+| Bank setup and hold, extracted | no violation | setup -92.7 ps at SS (write command to the tables' addresses; -79.4 ps before the ECO's swaps); hold -13.0 ps at FF (`scan_in` to a scan input) | bank-signoff-5 |
+| Bank routing, DRC and LVS | clean | 18 router markers (cap of 15 iterations; 19 after 21, bank-route-6); deck clean on the 130 windows it ran; 4 LVS shorts | bank-signoff-5 |
+| Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS | bank-signoff-4 |
+| Bank clock at SS | skew 100 ps, port registers within 42 ps | port registers 48.7 ps from the mean (6 of 703 over); clock pin slew 129 ps at TT on one pin against 60 | bank-signoff-5 |
+| Top routing (fourth pass) | clean | router: no violation after 7 iterations (5,364, 1,358, 1,033, 47, 8, 8, 0), 2 h 41 min on 8 threads | top-route-4 |
 | Top setup and hold, extracted, bank views | no violation | setup -82.3 ps at SS (write data broadcast to the south-west bank); hold -131.4 ps at SS in shift, -90.8 ps at FF | top-signoff-3 |
-| Top routing, DRC and LVS | clean | router: no violation after 7 iterations; routing check clean; deck clean on the 601 windows it ran; LVS clean | top-route-3, top-signoff-3 |
+| Top routing, DRC and LVS (third pass) | clean | routing check clean; deck clean on the 601 windows it ran; LVS clean | top-signoff-3 |
 | Top static IR drop at SS, bump map | 1.2% | 0.78% on VDD, 0.68% on VSS, 0.15% and 0.22% on the sensor's rails | top-signoff-3 |
 | Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 1,875 um2 | top-signoff-3 |
 | Flat timing, both levels, extracted | no violation | func setup -311.6 ps at SS (write data broadcast to the south banks), hold -86.1 ps at SS and -90.8 ps at FF; shift setup +50.5 ps, hold -131.4 ps at SS | flat-3 |
@@ -71,7 +66,7 @@ rewrite (commit f0b2d80); neither has run through a whole pass yet.
 | Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 642 to 770 ps, outputs 602 to 642 ps | flat-3 |
 | Sensor pins, setup and hold | no violation | setup met; hold +109.2 ps at SS, -19.1 ps at FF | flat-3 |
 | SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed | targets-3 |
-| Scan chains | 4 per bank, 4 in the spine | all 20 of the top (with bank-route-4's banks) and the 4 of bank-route-5 shifted through the routed netlists | scan-3 |
+| Scan chains | 4 per bank, 4 in the spine | all 20 of the top (with bank-route-4's banks) and the 4 of bank-route-5 shifted through the routed netlists | scan-3; the bank's 4 again on bank-signoff-5's netlist |
 | Four-state reset simulation | no control output unknown | none, on the RTL and on the routed netlists of both banks | xcheck-3 |
 
 ## What is open
@@ -79,26 +74,34 @@ rewrite (commit f0b2d80); neither has run through a whole pass yet.
 Every miss of the sign-off command stands in `signoff/pending` with its
 figure, and the project's own checks have keys without a colon there.
 
-- Write broadcast. The spine's write data registers now sit at the centre
-  and each drives the four banks' pins through one inverter and about
-  370 um of wire, with 1.14 ns of slew at the far bank's first buffer in
-  flat timing. The top misses setup by 82 ps on it, flat timing by 312 ps, and
-  the banks' input budget reads up to 770 ps against 520 ps.
-- Bank timing. The write bus no longer misses (it was -150.9 ps); setup now
-  misses by 79 ps from the write command registers to the tables' address
-  pins, where hold buffers sit on the way and the SRAMs' own clock buffers
-  bring their clock about 50 ps ahead of the flops.
-- Hold. Shift hops from the sensor interface's synchronizers into the AXI
-  row words miss by up to 131 ps; the chains cross from one clock's tree to
-  another there.
-- Clock tree. Flat insertion is 629 ps against 595 ps and skew 221 ps
-  against 100 ps; the top's port registers stand up to 104 ps from their
-  mean, and the spine's broadcast registers see 309 ps of clock slew at TT.
-- Slew. 134 pins over the limit at the top, worst at the clock muxes'
-  select inputs from `test_mode`, whose net the flow now buffers (not yet
-  run); 40 in the bank, on data nets.
-- Bank routing. The bank's router stopped at its cap of 15 iterations with
-  18 markers, and LVS finds 4 shorts among them.
+- Top sign-off of the fourth pass. top-signoff-4 and the own checks across
+  both levels on it (flat timing, targets, scan, four-state) have not
+  been recorded yet; the top figures above are the third pass's.
+- Hold repair in the flow. The flow times its slow and fast corners in one
+  session, where the fast corner's hold check gives the generated clock
+  `clk_axi` the slow corner's delays, so the hold repair after global
+  routing stops on paths into the AXI registers (-200.6 ps in top-route-4)
+  that a one-corner session does not miss. A hold repair of one corner a
+  session is the next step.
+- Bank timing. Setup misses by 93 ps from the write command registers to
+  the tables' address pins, where hold buffers sit on the way and the
+  SRAMs' own clock buffers bring their clock about 50 ps ahead of the
+  flops; the post-route ECO's hold swaps cost 13 ps of it. The ECO's check
+  times both corners in one session with the flow's constraints and does
+  not agree with sign-off, so it is not trusted until it times one corner a
+  session.
+- Bank routing. 18 markers at the router's cap of 15 iterations, 19 after
+  21; 12 of them are M3 spacings between VDD and signal wires at the east
+  edge of the third channel. More iterations did not clear them; the grid
+  there must change.
+- Clock tree. Flat insertion 629 ps against 595 ps and skew 221 ps against
+  100 ps (flat-3); in top-route-4 the clock balance placed the spine's
+  gated groups at 545 to 605 ps. Port registers stand up to 49 ps (bank)
+  and 104 ps (top, third pass) from their mean.
+- Slew. 40 pins over the limit in the bank, worst 437 ps on data nets; a
+  20% repair margin in the bank (bank-route-6a) led to 2,479 hold buffers
+  after the tree against 68 and worse setup at global route, so it was
+  dropped.
 
 ## Building and testing
 
@@ -112,15 +115,15 @@ bank, and the early sign-off run of each level. It takes about 20 minutes.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command whole on the bank and then on the top, and runs the
-project's own checks. It takes about six hours on 15 cores, of which the
-bank's detailed route takes about two hours and the top's about two and a
-quarter, and the top's sign-off run about 80 minutes.
+project's own checks. It takes about seven hours on 15 cores, of which the
+bank's detailed route takes about two hours and the top's about two and
+three quarters, and the top's sign-off run about 80 minutes.
 
 | Target | What it does |
 | --- | --- |
 | `make bank-place`, `bank-cts`, `bank-grt`, `bank-route`, `bank-final` | Bank flow to each stage in `build/pcl_bank`; a stage runs again only when its inputs' content changes |
 | `make bank-views` | The routed bank's Liberty views, one session a corner |
-| `make top-place`, `top-cts`, `top-clock-balance`, `top-grt`, `top-route`, `top-final` | Top flow to each stage in `build/ember_pcl`, against the bank's views from its clock tree stage; the clock balance after the tree waits for the routed bank's views |
+| `make top-place`, `top-cts`, `top-clock-balance`, `top-scan-hold`, `top-grt`, `top-route`, `top-final` | Top flow to each stage in `build/ember_pcl`, against the bank's views from its clock tree stage; the clock balance after the tree waits for the routed bank's views, and the shift-mode hold repair follows it |
 | `make signoff-bank`, `make signoff-top` | The sign-off command, whole, on one level |
 | `make scan-shift-bank`, `scan-shift-top`, `scan-shift-bad` | Scan shift simulation through every chain of the final netlists, and its broken-chain case |
 | `make xcheck-rtl`, `xcheck-gates`, `xcheck-bad` | Four-state reset simulation in Icarus, and its missing-reset case |
