@@ -145,8 +145,20 @@ built yet.
 
 Global routing met no overflow and setup stood within 107 ps of the limit
 on estimated wires, close to the third pass, so detailed routing went
-ahead on 8 threads with the router's own stop:
+ahead on 8 threads with the router's own stop. It reached no violation
+after seven iterations, in 2 h 41 min (peak 20.7 GB):
 
 .. code-block:: text
 
-   5364 1358 1033 47 8 8
+   5364 1358 1033 47 8 8 0
+
+The post-route ECO stage ran with no swap pass (see the bank's ECO above)
+and kept the router's database. Its session, both corners with the flow's
+constraints and the flow's own extraction, read:
+
+.. code-block:: text
+
+   route_eco_check: worst setup     -52.9 ps before,     -52.9 ps after
+   route_eco_check: setup TNS     -1896.5 ps before,   -1896.5 ps after
+   route_eco_check: worst hold     -115.8 ps before,    -115.8 ps after
+   route_eco_check: the swaps do not help, 5_route.odb is the routed database
