@@ -67,7 +67,7 @@ top-early: $(TOP_STAMPS)/synth.done
 # top's levels check reads the bank's run. The project's own checks follow.
 # Every step runs whatever failed before it, and the target fails at the end
 # if any step did.
-OWN_CHECKS := scan-shift-bank scan-shift-top scan-shift-bad xcheck-rtl xcheck-bad write-hold-bad \
+OWN_CHECKS := scan-shift-bank scan-shift-top scan-shift-bad xcheck-rtl xcheck-bad write-hold-bad top-scan-hold-bad \
               flat-timing flat-timing-bad targets-check targets-check-bad
 
 .PHONY: signoff signoff-bank signoff-top own-checks

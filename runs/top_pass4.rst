@@ -162,3 +162,32 @@ constraints and the flow's own extraction, read:
    route_eco_check: setup TNS     -1896.5 ps before,   -1896.5 ps after
    route_eco_check: worst hold     -115.8 ps before,    -115.8 ps after
    route_eco_check: the swaps do not help, 5_route.odb is the routed database
+
+The shift-mode hold stage and the clock gates
+---------------------------------------------
+
+top-signoff-4 still finds shift hold 165.5 ps short at SS on the hop from
+the droop synchronizer into an AXI row word, which the shift-mode hold
+stage had reported repaired (+20.1 ps). The routed netlist has three hold
+buffers on that hop, put there by the functional repair after global
+routing; the stage's output (``4_cts.odb``) has none. A session with the
+stage's own constraints on its output reports the hop as unconstrained:
+
+.. code-block:: text
+
+   Endpoint: u_axi.g_row_word[3].g_byte[1].value[0]$_DFF_P_
+             (rising edge-triggered flip-flop)
+   Path Group: unconstrained
+
+The kit's clock gate views condition the gate's clock arc on
+``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1 by the shift
+constraints, OpenSTA left every register behind a clock gate without a
+hold check at its scan input, while sign-off reads those views without
+that condition. The stage now frees ``scan_en`` (test_mode stays at 1, so
+the clocks still come through the test muxes) and stops when any scan
+input has no hold check; ``make top-scan-hold-bad`` shows it stopping on
+constraints that take the checks from the AXI registers' scan inputs
+(360 of them). On a copy of this pass's balanced tree, outside the flow,
+the changed stage found 838 scan inputs short (worst -296.3 ps) and
+inserted 2,001 buffers to +19.9 ps, against 199 and 522 before. It has not
+run in a whole pass.

@@ -156,6 +156,30 @@ $(eval $(call flow_stage,$(TOP_STAMPS),scan_hold,\
   test -f $(TOP_RESULTS)/4_3_scan_hold.done,clock_balance,\
   flow/scripts/top_scan_hold.tcl constraints/ember_pcl_scan.sdc,echo $(TOP_SCAN_HOLD_VARS)))
 
+# The shift-mode hold stage on a bad input
+# The stage runs on a copy of the balanced tree, in a folder of its own, with
+# constraints that take the hold checks from the AXI registers' scan inputs
+# (tests/cases/scan_hold_unchecked.sdc). It must stop on those inputs and
+# leave no done file. The run target pipes the session through tee, so the
+# done file and the log decide, not the exit status.
+TOP_SCAN_HOLD_BAD := build/ember_pcl_scan_hold_bad
+TOP_SCAN_HOLD_BAD_RESULTS := $(TOP_SCAN_HOLD_BAD)/results/asap7/ember_pcl/base
+
+.PHONY: top-scan-hold-bad
+top-scan-hold-bad: $(TOP_STAMPS)/clock_balance.done
+	rm -rf $(TOP_SCAN_HOLD_BAD) && mkdir -p $(TOP_SCAN_HOLD_BAD_RESULTS)
+	cp $(TOP_RESULTS)/4_2_clock_balance.odb $(TOP_SCAN_HOLD_BAD_RESULTS)/4_cts.odb
+	-$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+	  WORK_HOME=$(TOP_SCAN_HOLD_BAD) NUM_CORES=1 BANK_VIEWS=$(TOP_BANK_VIEWS) \
+	  'DONT_USE_CELLS=$(TOP_DONT_USE)' run RUN_SCRIPT=flow/scripts/top_scan_hold.tcl \
+	  RUN_LOG_NAME_STEM=4_3_scan_hold SCAN_HOLD_SDC=tests/cases/scan_hold_unchecked.sdc \
+	  SCAN_HOLD_MARGIN=20 > $(TOP_SCAN_HOLD_BAD)/run.log 2>&1
+	@if [ -f $(TOP_SCAN_HOLD_BAD_RESULTS)/4_3_scan_hold.done ]; then \
+	  echo "top-scan-hold-bad: the stage passed, but it must fail"; exit 1; fi
+	@grep "scan inputs without a hold check" $(TOP_SCAN_HOLD_BAD)/run.log \
+	  || { echo "top-scan-hold-bad: the stage did not stop on the unchecked scan inputs"; tail -5 $(TOP_SCAN_HOLD_BAD)/run.log; exit 1; }
+	@echo "top-scan-hold-bad: the stage stopped on the unchecked scan inputs"
+
 # Global route, detailed route and fill
 $(eval $(call flow_stage,$(TOP_STAMPS),grt,\
   $$(TOP_ORFS) do-5_1_grt,scan_hold,,$$(TOP_GRT_SETTINGS)))

@@ -33,6 +33,17 @@ puts $file "set ::clock_tree_built 1"
 puts $file "source $::env(SCAN_HOLD_SDC)"
 close $file
 load_design 4_cts.odb 4_3_scan_hold.sdc
+
+# Free scan_en
+# The kit's clock gate views condition the gate's clock arc on
+# (ENA) + (!ENA * SE). With scan_en held at 1, OpenSTA then left every
+# register behind a clock gate without a hold check at its scan input:
+# the hop from the droop synchronizer into an AXI row word was unconstrained
+# in this session, and sign-off, which reads those views without the
+# condition, found it 165.5 ps short at SS (top-signoff-4). Freed, as the
+# flow's own constraints free it, scan_en leaves the gates' clock arcs on;
+# test_mode stays at 1, so the clocks still come through the test muxes.
+unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
@@ -51,6 +62,21 @@ if {$scan_pins == 0} {
 }
 set_false_path -hold -to $other_pins
 puts "top_scan_hold: hold repaired at $scan_pins scan inputs, [llength $other_pins] other data pins left to the functional repair"
+
+# Every scan input must have a hold check, or its hop goes unrepaired.
+set unchecked {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin lib_pin_name] ne "SI"} {
+    continue
+  }
+  set slack [get_property $pin slack_min]
+  if {$slack eq "" || $slack > 1e20} {
+    lappend unchecked [get_full_name $pin]
+  }
+}
+if {[llength $unchecked]} {
+  error "top_scan_hold: [llength $unchecked] scan inputs without a hold check, first [lindex $unchecked 0]"
+}
 
 puts "top_scan_hold: before repair"
 report_worst_slack -min

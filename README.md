@@ -131,6 +131,7 @@ three quarters, and the top's sign-off run about 80 minutes.
 | `make targets-check`, `targets-check-bad` | Layout targets that the sign-off command does not measure, and their bad inputs |
 | `make bank-check` | Floorplan and scan targets on the placed bank |
 | `make bank-route-eco`, `make top-route-eco` | Post-route ECO by threshold-voltage swaps on the routed database, kept only if a fresh session times them better |
+| `make top-scan-hold-bad` | The shift-mode hold stage stopping on scan inputs that have no hold check |
 | `make write-hold-bad` | The SRAM models' write data check stopping a run with back-to-back writes |
 | `make handoff`, `make handoff-bad` | Hand-off views of both levels and the sensor in `build/handoff`, each read back in the tool that uses it, and the read-back failing on a damaged copy |
 | `make top-image-routed` | The routed top's picture from its GDS |
