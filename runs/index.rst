@@ -726,6 +726,28 @@ diagnosis and the fix.
      - see the record
      - \-
      - :doc:`top_pass4`
+   * - top-signoff-4
+     - ``ember_pcl``
+     - c14ba4b
+     - sign-off, whole, on top-route-4
+     - -120.5
+     - -4,230
+     - -165.5 (SS, shift), -50.9 (FF)
+     - 0
+     - 0 (router), deck clean
+     - 2,207
+     - :doc:`top_pass4`
+   * - flat-4
+     - both
+     - c14ba4b
+     - flat timing, extracted (top-signoff-4 with bank-signoff-5)
+     - -99.8
+     - -38,861
+     - -64.9 (SS), -50.9 (FF); shift -165.5 (SS)
+     - \-
+     - \-
+     - \-
+     - :doc:`top_pass4`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

@@ -191,3 +191,67 @@ constraints that take the checks from the AXI registers' scan inputs
 the changed stage found 838 scan inputs short (worst -296.3 ps) and
 inserted 2,001 buffers to +19.9 ps, against 199 and 522 before. It has not
 run in a whole pass.
+
+Sign-off and flat timing
+------------------------
+
+top-signoff-4 ran whole on 12 workers in about an hour: routing, DRC (258
+rules), LVS, the static drop (0.78% on VDD, 0.70% on VSS, 0.15% and 0.22%
+on the sensor's rails), equivalence, gate-level simulation, bench, mutants
+(100%, control 100%) and coverage pass. Its verdict is OPEN on slack,
+clocks, electrical and levels (the banks' own run, bank-signoff-5, is
+OPEN). flat-4 joins it with bank-signoff-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-3, flat-3
+     - top-signoff-4, flat-4
+   * - Top setup at SS
+     - -82.3 ps (write data to the south-west bank)
+     - -120.5 ps, 66 endpoints (the banks' result pins to the best-of-four)
+   * - Top hold, func at FF and shift at SS
+     - -90.8 ps, -131.4 ps
+     - -50.9 ps, -165.5 ps
+   * - Top slew pins at SS
+     - 134, worst 512 ps
+     - 23, worst 383 ps
+   * - Top clock pin slew at TT
+     - 309 ps on 8 pins
+     - 129 ps on 7 pins
+   * - Top port register skew at SS
+     - 104.0 ps
+     - 108.4 ps
+   * - Flat setup at SS, func
+     - -311.6 ps
+     - -99.8 ps
+   * - Flat hold, func at SS and FF
+     - -86.1 ps, -90.8 ps
+     - -64.9 ps, -50.9 ps
+   * - Flat shift setup and hold at SS
+     - +50.5 ps, -131.4 ps
+     - +79.6 ps, -165.5 ps
+   * - Flat insertion, skew
+     - 628.8 ps, 220.5 ps
+     - 642.0 ps (an SRAM of ``u_bank_ne``), 233.7 ps
+   * - Bank input budget, four placements
+     - 642.0 to 770.4 ps
+     - 529.8 to 707.3 ps
+   * - Bank output budget, four placements
+     - 602.5 to 641.6 ps
+     - 628.9 to 662.1 ps
+   * - Sensor hold at FF
+     - -19.1 ps
+     - -22.8 ps
+
+The bank pins' transition limit did what it was for: the write data
+broadcast no longer sets the flat setup figure, which fell from -311.6 ps
+to -99.8 ps, and the banks' input budgets came 60 to 110 ps nearer. The
+top's worst setup path now runs from the banks' result pins into the
+best-of-four, and the output budgets read 629 to 662 ps against 560 ps;
+the best-of-four compare at the centre is the next item there. Shift hold
+got worse because the shift hold stage never saw the hops into gated
+registers (see above); the repair after global routing put three buffers
+on the worst of them. The project's layout-target, scan and four-state
+checks were not run on this pass.

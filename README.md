@@ -19,10 +19,10 @@ the bank of bank-route-5, with a 150 ps transition limit at every bank data
 input pin (the write data broadcast had reached the far bank with 1.14 ns
 of slew), a hold repair in shift mode for the chain hops into the AXI
 registers, and the AXI divider's clock input repeated every 80 um. Its
-detailed route converged to no violation in seven iterations. Its sign-off
-run (top-signoff-4) had not ended when this page was written; the top's
-sign-off figures below are still those of top-signoff-3, on the third
-pass's layout. The bank's database went through the rewritten post-route
+detailed route converged to no violation in seven iterations, and its
+sign-off run (top-signoff-4) finds routing, DRC, LVS and the static drop
+clean. Flat setup across both levels went from -311.6 ps to -99.8 ps
+(flat-3 to flat-4). The bank's database went through the rewritten post-route
 ECO stage in this pass, and its sign-off (bank-signoff-5) reads setup 13 ps
 worse than before the ECO's swaps; the top's ECO stage now makes no swap.
 Every miss is listed below and in `signoff/pending`.
@@ -39,32 +39,36 @@ went through the post-route ECO stage of commit f0b2d80 in this pass; the
 main line's bank flow rebuilds that database. bank-signoff-5 ran with the
 configuration, constraints and testbench of commit 7320356. The top of
 top-route-4 was built from commit f5afc44, with the ECO setting of commit
-a033785 from detailed routing on. The top's sign-off and the project's own
-checks across both levels (top-signoff-3, flat-3, targets-3, scan-3,
-xcheck-3) are from commit 8ce7034, on the third pass's top with the banks
-of bank-route-4. The function checks are from commit bcaddbc (function-3).
+a033785 from detailed routing on; top-signoff-4 and flat-4 ran with the
+configuration, constraints, testbench and scripts of commit c14ba4b. The
+main line's shift hold stage has changed since (commit c14ba4b, not yet run
+in a whole pass), so it no longer rebuilds top-route-4 exactly. The layout
+targets, scan and four-state checks across both levels (targets-3, scan-3,
+xcheck-3) are still from commit 8ce7034, on the third pass's top with the
+banks of bank-route-4. The function checks are from commit bcaddbc
+(function-3).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-5, top-signoff-3 (bench `+test=workload`) |
-| Key to result latency | at most 12 cycles | 11 | bank-signoff-5, top-signoff-3 |
-| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 96.7%, 100% | function-3, bank-signoff-5 |
+| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-5, top-signoff-4 (bench `+test=workload`) |
+| Key to result latency | at most 12 cycles | 11 | bank-signoff-5, top-signoff-4 |
+| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-5, top-signoff-4 |
 | Line and branch coverage | 90% | bank 100% of 89 lines and 15 branches; top 100% of 381 lines and 123 branches | function-3 |
-| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-5, top-signoff-3 |
+| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-5, top-signoff-4 |
 | Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,255 um2 | bank-signoff-5 |
 | Bank setup and hold, extracted | no violation | setup -92.7 ps at SS (write command to the tables' addresses; -79.4 ps before the ECO's swaps); hold -13.0 ps at FF (`scan_in` to a scan input) | bank-signoff-5 |
 | Bank routing, DRC and LVS | clean | 18 router markers (cap of 15 iterations; 19 after 21, bank-route-6); deck clean on the 130 windows it ran; 4 LVS shorts | bank-signoff-5 |
 | Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS | bank-signoff-4 |
 | Bank clock at SS | skew 100 ps, port registers within 42 ps | port registers 48.7 ps from the mean (6 of 703 over); clock pin slew 129 ps at TT on one pin against 60 | bank-signoff-5 |
-| Top routing (fourth pass) | clean | router: no violation after 7 iterations (5,364, 1,358, 1,033, 47, 8, 8, 0), 2 h 41 min on 8 threads | top-route-4 |
-| Top setup and hold, extracted, bank views | no violation | setup -82.3 ps at SS (write data broadcast to the south-west bank); hold -131.4 ps at SS in shift, -90.8 ps at FF | top-signoff-3 |
-| Top routing, DRC and LVS (third pass) | clean | routing check clean; deck clean on the 601 windows it ran; LVS clean | top-signoff-3 |
-| Top static IR drop at SS, bump map | 1.2% | 0.78% on VDD, 0.68% on VSS, 0.15% and 0.22% on the sensor's rails | top-signoff-3 |
-| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 1,875 um2 | top-signoff-3 |
-| Flat timing, both levels, extracted | no violation | func setup -311.6 ps at SS (write data broadcast to the south banks), hold -86.1 ps at SS and -90.8 ps at FF; shift setup +50.5 ps, hold -131.4 ps at SS | flat-3 |
-| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 628.8 ps, 220.5 ps | flat-3 |
-| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 642 to 770 ps, outputs 602 to 642 ps | flat-3 |
-| Sensor pins, setup and hold | no violation | setup met; hold +109.2 ps at SS, -19.1 ps at FF | flat-3 |
+| Top setup and hold, extracted, bank views | no violation | setup -120.5 ps at SS (the banks' result pins to the best-of-four's E9 registers); hold -64.9 ps at SS and -50.9 ps at FF in func, -165.5 ps at SS in shift | top-signoff-4 |
+| Top routing, DRC and LVS | clean | router: no violation after 7 iterations (5,364, 1,358, 1,033, 47, 8, 8, 0); routing check clean; deck clean (258 rules); LVS clean | top-route-4, top-signoff-4 |
+| Top static IR drop at SS, bump map | 1.2% | 0.78% on VDD, 0.70% on VSS, 0.15% and 0.22% on the sensor's rails | top-signoff-4 |
+| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,207 um2 | top-signoff-4 |
+| Top clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 108.4 ps from the mean; clock pin slew 129 ps at TT on 7 pins; 23 pins over the slew limit at SS (134 in top-signoff-3), worst 383 ps | top-signoff-4 |
+| Flat timing, both levels, extracted | no violation | func setup -99.8 ps at SS (-311.6 ps in flat-3), hold -64.9 ps at SS and -50.9 ps at FF; shift setup +79.6 ps, hold -165.5 ps at SS | flat-4 |
+| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 642.0 ps, 233.7 ps | flat-4 |
+| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 530 to 707 ps (642 to 770 ps in flat-3), outputs 629 to 662 ps | flat-4 |
+| Sensor pins, setup and hold | no violation | setup met; hold +101.9 ps at SS, -22.8 ps at FF | flat-4 |
 | SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed | targets-3 |
 | Scan chains | 4 per bank, 4 in the spine | all 20 of the top (with bank-route-4's banks) and the 4 of bank-route-5 shifted through the routed netlists | scan-3; the bank's 4 again on bank-signoff-5's netlist |
 | Four-state reset simulation | no control output unknown | none, on the RTL and on the routed netlists of both banks | xcheck-3 |
@@ -74,9 +78,15 @@ of bank-route-4. The function checks are from commit bcaddbc (function-3).
 Every miss of the sign-off command stands in `signoff/pending` with its
 figure, and the project's own checks have keys without a colon there.
 
-- Top sign-off of the fourth pass. top-signoff-4 and the own checks across
-  both levels on it (flat timing, targets, scan, four-state) have not
-  been recorded yet; the top figures above are the third pass's.
+- Hold. Shift hops into the registers behind clock gates (the AXI row
+  words first) miss by up to 166 ps: the shift hold stage ran with
+  `scan_en` held at 1, and the kit's clock gate views then leave those
+  registers without a hold check in OpenSTA. The stage now frees
+  `scan_en` and stops on any unchecked scan input (not yet run in a whole
+  pass). Functional hold misses by 65 ps at SS on the same hops.
+- Top setup. -120.5 ps at SS from the banks' result pins into the
+  best-of-four; the bank output budget reads 629 to 662 ps against 560 ps.
+  The write data broadcast no longer misses.
 - Hold repair in the flow. The flow times its slow and fast corners in one
   session, where the fast corner's hold check gives the generated clock
   `clk_axi` the slow corner's delays, so the hold repair after global
@@ -94,10 +104,10 @@ figure, and the project's own checks have keys without a colon there.
   21; 12 of them are M3 spacings between VDD and signal wires at the east
   edge of the third channel. More iterations did not clear them; the grid
   there must change.
-- Clock tree. Flat insertion 629 ps against 595 ps and skew 221 ps against
-  100 ps (flat-3); in top-route-4 the clock balance placed the spine's
+- Clock tree. Flat insertion 642 ps against 595 ps and skew 234 ps against
+  100 ps (flat-4); in top-route-4 the clock balance placed the spine's
   gated groups at 545 to 605 ps. Port registers stand up to 49 ps (bank)
-  and 104 ps (top, third pass) from their mean.
+  and 108 ps (top) from their mean.
 - Slew. 40 pins over the limit in the bank, worst 437 ps on data nets; a
   20% repair margin in the bank (bank-route-6a) led to 2,479 hold buffers
   after the tree against 68 and worse setup at global route, so it was
