@@ -748,6 +748,17 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`top_pass4`
+   * - targets-4, scan-4, xcheck-4
+     - both
+     - e37c29a
+     - layout targets, scan shift, four-state reset on the routed netlists, all passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`top_pass4`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

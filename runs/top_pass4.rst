@@ -253,5 +253,8 @@ best-of-four, and the output budgets read 629 to 662 ps against 560 ps;
 the best-of-four compare at the centre is the next item there. Shift hold
 got worse because the shift hold stage never saw the hops into gated
 registers (see above); the repair after global routing put three buffers
-on the worst of them. The project's layout-target, scan and four-state
-checks were not run on this pass.
+on the worst of them. On the same databases the layout targets (channels, outline,
+SLVT share, sensor halo, M6 over the columns), the scan shift through all
+20 chains of the top and the 4 of the bank, and the four-state reset
+simulation on the routed netlists all passed (targets-4, scan-4,
+xcheck-4).

@@ -43,10 +43,9 @@ a033785 from detailed routing on; top-signoff-4 and flat-4 ran with the
 configuration, constraints, testbench and scripts of commit c14ba4b. The
 main line's shift hold stage has changed since (commit c14ba4b, not yet run
 in a whole pass), so it no longer rebuilds top-route-4 exactly. The layout
-targets, scan and four-state checks across both levels (targets-3, scan-3,
-xcheck-3) are still from commit 8ce7034, on the third pass's top with the
-banks of bank-route-4. The function checks are from commit bcaddbc
-(function-3).
+targets, scan and four-state checks across both levels ran on the same
+databases with the scripts of commit e37c29a (targets-4, scan-4,
+xcheck-4). The function checks are from commit bcaddbc (function-3).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -69,9 +68,9 @@ banks of bank-route-4. The function checks are from commit bcaddbc
 | Insertion delay, skew, flat at SS | 595 ps, 100 ps | 642.0 ps, 233.7 ps | flat-4 |
 | Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 530 to 707 ps (642 to 770 ps in flat-3), outputs 629 to 662 ps | flat-4 |
 | Sensor pins, setup and hold | no violation | setup met; hold +101.9 ps at SS, -22.8 ps at FF | flat-4 |
-| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed | targets-3 |
-| Scan chains | 4 per bank, 4 in the spine | all 20 of the top (with bank-route-4's banks) and the 4 of bank-route-5 shifted through the routed netlists | scan-3; the bank's 4 again on bank-signoff-5's netlist |
-| Four-state reset simulation | no control output unknown | none, on the RTL and on the routed netlists of both banks | xcheck-3 |
+| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed | targets-4 |
+| Scan chains | 4 per bank, 4 in the spine | all 20 of the top and the 4 of the bank shifted through the routed netlists | scan-4 |
+| Four-state reset simulation | no control output unknown | none, on the routed netlists of both levels (RTL: xcheck-3) | xcheck-4 |
 
 ## What is open
 
