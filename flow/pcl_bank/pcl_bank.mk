@@ -104,7 +104,13 @@ $(eval $(call flow_stage,$(BANK_STAMPS),route,\
 # Post-route ECO
 # Threshold-voltage swaps on the routed database, kept only when a fresh
 # session times the result better (flow/scripts/route_eco.tcl).
-BANK_ECO_VARS := ECO_PASSES=3 ECO_SETUP_GUARD=10 ECO_SLVT_SHARE=0.05
+# The stage makes no swap for now: its check kept 36 hold swaps that its
+# own two-corner session timed as no worse (setup +2.7 ps before and
+# after), and sign-off then read setup at SS 13 ps worse (-79.4 to
+# -92.7 ps, bank-signoff-4 to bank-signoff-5) and hold unchanged. The check
+# must time one corner a session, as sign-off does, before its verdict is
+# trusted.
+BANK_ECO_VARS := ECO_PASSES=0 ECO_SETUP_GUARD=10 ECO_SLVT_SHARE=0.05
 $(eval $(call flow_stage,$(BANK_STAMPS),route_eco,\
   rm -f $(BANK_RESULTS)/5_4_route_eco.done && \
   $$(BANK_ORFS) run RUN_SCRIPT=flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco $(BANK_ECO_VARS) && \
