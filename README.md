@@ -41,8 +41,10 @@ configuration, constraints and testbench of commit 7320356. The top of
 top-route-4 was built from commit f5afc44, with the ECO setting of commit
 a033785 from detailed routing on; top-signoff-4 and flat-4 ran with the
 configuration, constraints, testbench and scripts of commit c14ba4b. The
-main line's shift hold stage has changed since (commit c14ba4b, not yet run
-in a whole pass), so it no longer rebuilds top-route-4 exactly. The layout
+main line's shift hold stage (commit c14ba4b) and the bank's post-route
+ECO stage, which now makes no swap (commit 3aec70c), have
+changed since and not yet run in a whole pass, so the main line no longer
+rebuilds top-route-4 or bank-signoff-5's database exactly. The layout
 targets, scan and four-state checks across both levels ran on the same
 databases with the scripts of commit e37c29a (targets-4, scan-4,
 xcheck-4). The function checks are from commit bcaddbc (function-3).
