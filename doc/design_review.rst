@@ -42,10 +42,11 @@ Faults in the plan
        mean arrival.
      - Clock tree stage of the top. The divider is fed from the spine's
        delay chain, which the clock balance stage then shortens with it.
-       On the routed top the AXI registers' mean arrival is 555.8 ps at SS
-       against the core registers' 543.5 ps (top-signoff-2). Flat insertion
-       is 635.4 ps at the range checkers' gated bounds, over 595 ps (flat-2,
-       open).
+       The divider's clock input now runs through a repeater every 80 um.
+       On the routed top the AXI registers' mean arrival is 514.3 ps at SS
+       against the boundary registers' 497.5 ps (top-signoff-4). Flat
+       insertion is 642.0 ps at an SRAM of ``u_bank_ne``, over 595 ps
+       (flat-4, open).
    * - R7
      - A 1.4% top share of the 2% IR budget is short of the 1.67% that the
        top needs at a 50 um bump pitch.
@@ -55,8 +56,10 @@ Faults in the plan
        all, because the routed bank's drop lies in its cell rails and via
        stacks while the top with its bump map drops 0.96%.
      - IR runs of each level: the bank dropped 1.87% with M5 straps
-       5.4 um apart (bank-signoff-3, open); the top 0.96% from a bump map
-       of 16 um pads, within 1.2% (top-signoff-2).
+       5.4 um apart (bank-signoff-3) and 0.46% on VDD and 0.45% on VSS with
+       them 2.7 um apart (bank-signoff-4), within 0.8%; the top drops 0.78%
+       on VDD, 0.70% on VSS and 0.15% and 0.22% on the sensor's rails,
+       within 1.2% (top-signoff-4).
 
 Cases from a second reading
 ---------------------------
