@@ -24,8 +24,10 @@ sign-off run (top-signoff-4) finds routing, DRC, LVS and the static drop
 clean. Flat setup across both levels went from -311.6 ps to -99.8 ps
 (flat-3 to flat-4). The bank's database went through the rewritten post-route
 ECO stage in this pass, and its sign-off (bank-signoff-5) reads setup 13 ps
-worse than before the ECO's swaps; the top's ECO stage now makes no swap.
-Every miss is listed below and in `signoff/pending`.
+worse than before the ECO's swaps; the ECO stage now makes no swap at
+either level. Closed at both levels: function, coverage, mutants,
+equivalence, gate-level simulation, static drop, and at the top routing,
+DRC and LVS. Every miss is listed below and in `signoff/pending`.
 
 The RTL is frozen at commit c3dd035 (the last RTL change, in the best-of-four
 compare). After it, an RTL change needs a reason from a report, a review or a
@@ -35,8 +37,8 @@ failing test. No RTL changed in this pass.
 
 Figures come from the runs listed in [runs/index.rst](runs/index.rst). The
 bank of bank-route-5 was built from the flow of commit a6c2721 and then
-went through the post-route ECO stage of commit f0b2d80 in this pass; the
-main line's bank flow rebuilds that database. bank-signoff-5 ran with the
+went through the post-route ECO stage of commit f0b2d80 in this pass.
+bank-signoff-5 ran with the
 configuration, constraints and testbench of commit 7320356. The top of
 top-route-4 was built from commit f5afc44, with the ECO setting of commit
 a033785 from detailed routing on; top-signoff-4 and flat-4 ran with the
