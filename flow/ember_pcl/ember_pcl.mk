@@ -131,7 +131,7 @@ $(eval $(call flow_stage,$(TOP_STAMPS),cts,\
 # again, writes 4_cts.odb and a copy, 4_2_clock_balance.odb, and leaves
 # 4_2_clock_balance.done behind on success.
 TOP_BALANCE_MEAN := $(BANK_VIEWS_DIR)/pcl_bank_ss.mean
-TOP_BALANCE_VARS := BALANCE_BANK_MEAN=$(TOP_BALANCE_MEAN) BALANCE_PIN_CORRELATION=23 BALANCE_TOLERANCE=12
+TOP_BALANCE_VARS := BALANCE_BANK_MEAN=$(TOP_BALANCE_MEAN) BALANCE_PIN_CORRELATION=23 BALANCE_TOLERANCE=12 CAPTURE_SKEW=120
 $(TOP_STAMPS)/clock_balance.done: $(BANK_STAMPS)/views.done
 $(eval $(call flow_stage,$(TOP_STAMPS),clock_balance,\
   rm -f $(TOP_RESULTS)/4_2_clock_balance.done && \

@@ -20,11 +20,14 @@
 # at SS. The AXI divider and the spine's clock gates hang on the chain and
 # the spine's tree below the buffers taken out, so they move with it.
 #
-# Run on its own output, it finds the layout balanced.
+# Run on its own output, it would find the spine balanced but hang a second
+# branch below the E9 registers, so the stage always starts from the tree
+# stage's database.
 #
 # Environment, beside the flow's: BALANCE_BANK_MEAN (the bank's mean clock
 # arrival file at SS), BALANCE_PIN_CORRELATION (ps taken off the estimated
-# bank pin arrival), BALANCE_TOLERANCE (ps).
+# bank pin arrival), BALANCE_TOLERANCE (ps), CAPTURE_SKEW (ps by which the
+# best-of-four's E9 registers' clock moves later).
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 4_cts.odb 4_cts.sdc
 set_propagated_clock [all_clocks]
@@ -222,8 +225,102 @@ if {$changes} {
   global_connect
 }
 
+# Result capture
+# The best-of-four's E9 registers capture the banks' result pins. In
+# top-signoff-4 they missed setup by 54 to 97 ps at SS (120.5 ps in
+# sign-off's worst path), with their clock about 457 ps after the port and
+# the banks' registers, which launch the results, about 100 ps later. A
+# fresh session on that layout with sign-off's extraction read at least
+# 319 ps of setup slack from the E9 registers' outputs and at least 250 ps
+# of hold slack at their inputs. So their clock pins move off their leaf
+# nets onto a branch of their own, a chain of buffers hung on each leaf,
+# lengthened one buffer at a time until their mean arrival is
+# CAPTURE_SKEW ps later than before (on placement wires at SS). Their
+# shift hops are repaired for hold by the stage after this one.
+set capture_pins {}
+set capture_iterms {}
+foreach pin [sta::all_registers -clock_pins] {
+  if {[string match u_select.e9_* [get_full_name $pin]]} {
+    lappend capture_pins [get_full_name $pin]
+    lappend capture_iterms [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+  }
+}
+if {[llength $capture_pins] == 0} {
+  error "top_clock_balance: no E9 register of the best-of-four was found"
+}
+set capture_before [top_mean $capture_pins]
+set capture_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+# Each leaf net's E9 clock pins get one branch: leaf net -> chain -> pins.
+set branches {}
+foreach iterm $capture_iterms {
+  set net [$iterm getNet]
+  dict lappend branches [$net getName] $iterm
+}
+set branch_index 0
+set capture_tails {}
+dict for {leaf iterms} $branches {
+  set leaf_net [$block findNet $leaf]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    incr x $ix
+    incr y $iy
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
+  set name capture_clock_${branch_index}_1
+  set buffer [odb::dbInst_create $block $capture_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $leaf_net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  dict set capture_tails $branch_index [list $buffer 1 $x $y]
+  incr branch_index
+}
+estimate_parasitics -placement
+set capture_skew [expr {[top_mean $capture_pins] - $capture_before}]
+puts [format "top_clock_balance: %d E9 registers on %d branches, 1 buffer each, %.1f ps later" \
+  [llength $capture_pins] $branch_index $capture_skew]
+while {$capture_skew < $::env(CAPTURE_SKEW)} {
+  set length 0
+  dict for {index tail} $capture_tails {
+    lassign $tail last length x y
+    incr length
+    set name capture_clock_${index}_$length
+    set buffer [odb::dbInst_create $block $capture_master $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set output [[$last findITerm Y] getNet]
+    set link [odb::dbNet_create $block ${name}_net]
+    $link setSigType CLOCK
+    [$last findITerm Y] disconnect
+    [$last findITerm Y] connect $link
+    [$buffer findITerm A] connect $link
+    [$buffer findITerm Y] connect $output
+    dict set capture_tails $index [list $buffer $length $x $y]
+  }
+  estimate_parasitics -placement
+  set capture_skew [expr {[top_mean $capture_pins] - $capture_before}]
+  puts [format "top_clock_balance: E9 branches of %d buffers, %.1f ps later" $length $capture_skew]
+  if {$length >= 12} {
+    error "top_clock_balance: 12 buffers did not bring the E9 registers $::env(CAPTURE_SKEW) ps later"
+  }
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+
 set banks [balance_banks $bank_tree]
 lassign [top_gated_range $spine_gates] low high
+puts [format "top_clock_balance: E9 registers at %.1f ps, %.1f ps after %.1f ps" \
+  [top_mean $capture_pins] [expr {[top_mean $capture_pins] - $capture_before}] $capture_before]
 puts [format "top_clock_balance: bank registers at %.1f ps, core registers at %.1f ps, gated groups at %.1f to %.1f ps, AXI registers at %.1f ps" \
   $banks [top_mean $core_pins] $low $high [top_mean $axi_pins]]
 
