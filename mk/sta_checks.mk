@@ -6,7 +6,7 @@
 # and FLAT_CLOCKS=ideal. Such a run always ends in FAIL.
 
 CHECKS_WORK := build/checks_sta
-FLAT_WORK   := $(CHECKS_WORK)/flat
+FLAT_WORK   ?= $(CHECKS_WORK)/flat
 
 # Flat timing inputs
 FLAT_TOP_NETLIST     ?= build/signoff/ember_pcl/layout/final.v
@@ -18,27 +18,28 @@ FLAT_CLOCKS          ?= propagated
 FLAT_THREADS         ?= 1
 
 FLAT_STA = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARASITICS=$(FLAT_PARASITICS) \
-  FLAT_CLOCKS=$(FLAT_CLOCKS) \
   sta -no_init -no_splash -exit -threads $(FLAT_THREADS) scripts/flat_timing.tcl
 
 # One session: $(1) mode, $(2) corner, $(3) added SDC or none, $(4) bank
-# netlist, $(5) sensor view, $(6) folder for path reports
+# netlist, $(5) sensor view, $(6) folder for path reports, $(7) clocks
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_EXTRA_SDC=$(3) FLAT_REPORTS=$(6) \
   FLAT_TOP_SPEF=$(FLAT_TOP_PARASITICS)/$(2).spef FLAT_BANK_SPEF=$(FLAT_BANK_PARASITICS)/$(2).spef \
-  FLAT_BANK_NETLIST=$(4) FLAT_SENSOR_LIB=$(5) $(FLAT_STA)
+  FLAT_BANK_NETLIST=$(4) FLAT_SENSOR_LIB=$(5) FLAT_CLOCKS=$(7) $(FLAT_STA)
 
 .PHONY: flat-timing flat-timing-bad flat-placed-netlists targets-check targets-check-bad
 
-# Four sessions, two side by side
+# Five sessions: func at SS, TT and FF side by side, then scan_shift at SS and FF
 flat-timing:
 	@mkdir -p $(FLAT_WORK)
 	@status=0; \
 	for mode in func scan_shift; do \
+	  corners="SS FF"; \
+	  if [ $$mode = func ]; then corners="SS TT FF"; fi; \
 	  pids=""; \
-	  for corner in SS FF; do \
+	  for corner in $$corners; do \
 	    log=$(FLAT_WORK)/$$mode.$$corner.log; \
 	    sensor=views/pcl_sensor_$$(echo $$corner | tr A-Z a-z).lib; \
-	    ( $(call flat_session,$$mode,$$corner,none,$(FLAT_BANK_NETLIST),$$sensor,$(FLAT_WORK)) 2>&1 \
+	    ( $(call flat_session,$$mode,$$corner,none,$(FLAT_BANK_NETLIST),$$sensor,$(FLAT_WORK),$(FLAT_CLOCKS)) 2>&1 \
 	      | tee $$log | sed -u "s/^/[$$mode $$corner] /"; exit $${PIPESTATUS[0]} ) & pids="$$pids $$!"; \
 	  done; \
 	  for pid in $$pids; do wait $$pid || status=1; done; \
@@ -49,18 +50,19 @@ flat-timing:
 
 # Each bad input must fail its own item: a clock tightened by uncertainty,
 # a sensor view whose setup exceeds the sensor clock's period, a source
-# latency beyond the insertion limit, and the top's netlist given for the
-# bank, which leaves the banks unlinked.
-FLAT_BAD := $(CHECKS_WORK)/flat_bad
+# latency beyond the insertion limit, the top's netlist given for the bank,
+# which leaves the banks unlinked, and ideal clocks, which leave the banks'
+# clock arrivals unmeasured.
+FLAT_BAD ?= $(CHECKS_WORK)/flat_bad
 
 flat-timing-bad:
 	@mkdir -p $(FLAT_BAD)
 	sed -f tests/cases/flat_sensor_setup.sed views/pcl_sensor_ss.lib > $(FLAT_BAD)/pcl_sensor_ss.lib
 	@status=0; \
 	run() { \
-	  name=$$1; expected=$$2; log=$(FLAT_BAD)/$$name.log; \
+	  name=$$1; expected=$$2; clocks=$${6:-$(FLAT_CLOCKS)}; log=$(FLAT_BAD)/$$name.log; \
 	  echo "flat-timing-bad: $$name"; \
-	  if ( $(call flat_session,func,SS,$$3,$$4,$$5,$(FLAT_BAD)/$$name) ) > $$log 2>&1; then \
+	  if ( $(call flat_session,func,SS,$$3,$$4,$$5,$(FLAT_BAD)/$$name,$$clocks) ) > $$log 2>&1; then \
 	    echo "flat-timing-bad: $$name passed, but it must fail"; status=1; \
 	  elif grep "^FAIL $$expected" $$log; then \
 	    echo "flat-timing-bad: $$name failed as expected"; \
@@ -73,6 +75,7 @@ flat-timing-bad:
 	run late_clock clock_insertion tests/cases/flat_late_clock.sdc $(FLAT_BANK_NETLIST) $$good; \
 	run sensor_setup sensor_setup none $(FLAT_BANK_NETLIST) $(FLAT_BAD)/pcl_sensor_ss.lib; \
 	run unlinked_bank link none $(FLAT_TOP_NETLIST) $$good; \
+	run ideal_clocks clock_arrival none $(FLAT_BANK_NETLIST) $$good ideal; \
 	if [ $$status -eq 0 ]; then echo "flat-timing-bad: the check failed on every bad input"; fi; \
 	exit $$status
 

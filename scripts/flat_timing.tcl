@@ -98,7 +98,7 @@ set clocks [setting FLAT_CLOCKS propagated]
 set reports [setting FLAT_REPORTS build/checks_sta/flat]
 file mkdir $reports
 set sdc_files [dict create func constraints/ember_pcl_func.sdc scan_shift constraints/ember_pcl_scan.sdc]
-if {![dict exists $sdc_files $mode] || $corner ni {SS FF} || $parasitics ni {spef none}
+if {![dict exists $sdc_files $mode] || $corner ni {SS TT FF} || $parasitics ni {spef none}
     || $clocks ni {propagated ideal}} {
   report inputs 0 "mode $mode, corner $corner, parasitics $parasitics or clocks $clocks is unknown"
   finish
@@ -126,7 +126,7 @@ if {[llength $missing]} {
 puts "flat_timing $session: parasitics $parasitics, clocks $clocks"
 
 # Read the libraries
-# The SRAM views are typical only, so both corners read the same file. Cells
+# The SRAM views are typical only, so every corner reads the same file. Cells
 # of a threshold voltage that the netlists use are read, LVT and RVT always.
 suppress_msg 1212
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -369,7 +369,7 @@ if {$mode eq "func"} {
   }
 }
 
-if {$mode ne "func" || $corner ne "SS"} {
+if {$mode ne "func"} {
   finish
 }
 
@@ -400,6 +400,97 @@ foreach pin $sinks {
   }
 }
 
+# Clock arrival at each bank
+# As in the bank's own SDC, a sink's arrival is midway between its early and
+# late latency, and a mean is taken over the clk_core sinks of one owner: a
+# bank, or the spine without its AXI and sensor interfaces.
+set owned {}
+foreach entry $latencies {
+  lassign $entry name clock early late
+  if {$clock ne "clk_core"} {
+    continue
+  }
+  set owner [lsearch -inline -exact $banks [lindex [split $name /] 0]]
+  if {$owner eq ""} {
+    set owner spine
+    foreach prefix {u_bank_ u_sensor u_axi. u_sense_if u_axi_reset_port u_axi_divider} {
+      if {[string first $prefix $name] == 0} {
+        set owner ""
+      }
+    }
+  }
+  if {$owner ne ""} {
+    dict lappend owned $owner [expr {($early + $late) / 2.0}]
+  }
+}
+set register_means {}
+dict for {owner values} $owned {
+  dict set register_means $owner [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+}
+
+# Clock pin arrival
+# The bank's clk_core pin is hierarchical and has no timing node, so its
+# arrival is the mean late arrival at the leaf inputs that the bank's
+# clk_core net drives.
+set pin_means {}
+foreach bank $banks {
+  set values {}
+  foreach leaf [get_pins -quiet -of_objects [get_nets -quiet $bank/clk_core]] {
+    if {[get_property $leaf is_hierarchical] || [get_property $leaf direction] ne "input"} {
+      continue
+    }
+    foreach entry [sink_latency $leaf clk_core] {
+      lappend values [lindex $entry 2]
+    }
+  }
+  if {[llength $values]} {
+    dict set pin_means $bank [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+}
+
+# Report the arrivals
+if {$clocks ne "propagated"} {
+  report clock_arrival 0 "clocks are ideal, so the banks' clock arrivals are not measured"
+} else {
+  set lacking {}
+  foreach bank $banks {
+    if {![dict exists $pin_means $bank]} {
+      lappend lacking "$bank pin"
+    }
+    if {![dict exists $register_means $bank]} {
+      lappend lacking "$bank registers"
+    }
+    if {[dict exists $pin_means $bank] && [dict exists $register_means $bank]} {
+      set pin [dict get $pin_means $bank]
+      set registers [dict get $register_means $bank]
+      puts [format "flat_timing %s: clock arrival %s: pin %.1f ps, registers' mean %.1f ps, %.1f ps after the pin" \
+        $session $bank $pin $registers [expr {$registers - $pin}]]
+    } else {
+      puts "flat_timing $session: clock arrival $bank: not measured"
+    }
+  }
+  if {[dict exists $register_means spine]} {
+    puts [format "flat_timing %s: clock arrival spine: registers' mean %.1f ps over %d registers" \
+      $session [dict get $register_means spine] [llength [dict get $owned spine]]]
+  } else {
+    puts "flat_timing $session: clock arrival spine: not measured"
+    lappend lacking "spine registers"
+  }
+  if {[llength $lacking]} {
+    report clock_arrival 0 "no propagated clk_core arrival for [join $lacking {, }]"
+  } else {
+    set pins [lsort -real [dict values $pin_means]]
+    set trees [lsort -real [lmap bank $banks {expr {[dict get $register_means $bank] - [dict get $pin_means $bank]}}]]
+    report clock_arrival 1 [format "%d banks, pin %.1f to %.1f ps, bank tree %.1f to %.1f ps, spine %.1f ps" \
+      [llength $banks] [lindex $pins 0] [lindex $pins end] [lindex $trees 0] [lindex $trees end] \
+      [dict get $register_means spine]]
+  }
+}
+
+if {$corner ne "SS"} {
+  finish
+}
+
 # Insertion delay and skew
 # A sink's insertion delay is its late arrival at SS. The skew is the spread
 # of those delays over every sink of both clocks.
@@ -427,21 +518,13 @@ if {$clocks ne "propagated"} {
 }
 
 # Mean arrival in each bank
-# As in the bank's own SDC, a sink's arrival is midway between its early and
-# late latency, and a bank's mean is taken over its own clk_core sinks. With
-# ideal clocks the mean is the clock edge.
+# With ideal clocks the mean is the clock edge.
 set means {}
 foreach bank $banks {
-  set values {}
-  foreach entry $latencies {
-    if {[string match $bank/* [lindex $entry 0]] && [lindex $entry 1] eq "clk_core"} {
-      lappend values [expr {([lindex $entry 2] + [lindex $entry 3]) / 2.0}]
-    }
-  }
   if {$clocks ne "propagated"} {
     dict set means $bank 0.0
-  } elseif {[llength $values]} {
-    dict set means $bank [sta::time_sta_ui [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  } elseif {[dict exists $register_means $bank]} {
+    dict set means $bank [dict get $register_means $bank]
   } else {
     report port_budget 0 "$bank has no clk_core sink with a propagated clock"
     finish
