@@ -759,6 +759,28 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`top_pass4`
+   * - bank-signoff-6
+     - ``pcl_bank``
+     - d5be227
+     - sign-off, whole, on bank-route-5's own routed database (the ECO stage makes no swap)
+     - -79.4
+     - -8,961
+     - -13.0 (FF)
+     - 0
+     - 18 (router), deck clean
+     - 2,255
+     - :doc:`bank_pass7`
+   * - bank-route-7t
+     - ``pcl_bank``
+     - 3606e43 with the settings in the record
+     - global route, stopped: a 75 ps setup margin put 2,496 hold buffers in after the tree
+     - -74.3 (estimate, after repair)
+     - -10,853
+     - -44.2 (estimate)
+     - 0
+     - \-
+     - \-
+     - :doc:`bank_pass7`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.
