@@ -227,11 +227,11 @@ if {$changes} {
 
 # Result capture
 # The best-of-four's E9 registers capture the banks' result pins. In
-# top-signoff-4 they missed setup by 54 to 97 ps at SS (120.5 ps in
-# sign-off's worst path), with their clock about 457 ps after the port and
+# top-signoff-4 they missed setup by up to 97 ps at SS (120.5 ps in
+# sign-off's worst path), with their clock about 454 ps after the port and
 # the banks' registers, which launch the results, about 100 ps later. A
 # fresh session on that layout with sign-off's extraction read at least
-# 319 ps of setup slack from the E9 registers' outputs and at least 250 ps
+# 240 ps of setup slack from the E9 registers' outputs and at least 250 ps
 # of hold slack at their inputs. So their clock pins move off their leaf
 # nets onto a branch of their own, a chain of buffers hung on each leaf,
 # lengthened one buffer at a time until their mean arrival is
