@@ -118,14 +118,14 @@ export HOLD_SLACK_MARGIN      = 10
 # Global and detailed routing
 # The repair after global routing times each net from its route. The tree's
 # hook repairs setup only, on placement wires, which left the key nets to
-# the far banks with 800 ps slews (top-signoff-1). In the global route
-# stage's session, which loads both corners, the repair works on setup
-# alone (flow/scripts/top_grt_setup.tcl); hold follows in a stage of its
-# own, one corner a session, because with both corners loaded the fast
-# corner's hold check gave clk_axi the slow corner's delays.
+# the far banks with 800 ps slews (top-signoff-1). The global route stage's
+# session, which loads both corners, repairs slew and capacitance only
+# (flow/scripts/top_grt_hook.tcl); timing follows in a stage of its own,
+# one corner a session, because with both corners loaded one corner's
+# checks gave clk_axi the other corner's delays.
 export MIN_CLK_ROUTING_LAYER   = M5
 export SKIP_INCREMENTAL_REPAIR = 0
-export PRE_GLOBAL_ROUTE_TCL    = flow/scripts/top_grt_setup.tcl
+export PRE_GLOBAL_ROUTE_TCL    = flow/scripts/top_grt_hook.tcl
 export SKIP_REPORT_METRICS   = 1
 
 # Detailed routing

@@ -180,31 +180,34 @@ top-scan-hold-bad: $(TOP_STAMPS)/clock_balance.done
 	  || { echo "top-scan-hold-bad: the stage did not stop on the unchecked scan inputs"; tail -5 $(TOP_SCAN_HOLD_BAD)/run.log; exit 1; }
 	@echo "top-scan-hold-bad: the stage stopped on the unchecked scan inputs"
 
-# Global route, with setup repair alone; its database is kept as
-# 5_1_1_grt_setup.odb, where the hold stage starts
+# Global route, with no timing repair; its database is kept as
+# 5_1_1_grt.odb, where the repair stage starts
 $(eval $(call flow_stage,$(TOP_STAMPS),grt,\
   $$(TOP_ORFS) do-5_1_grt && \
-  cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_1_grt_setup.odb,scan_hold,\
-  flow/scripts/top_grt_setup.tcl,$$(TOP_GRT_SETTINGS)))
+  cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_1_grt.odb,scan_hold,\
+  flow/scripts/top_grt_hook.tcl,$$(TOP_GRT_SETTINGS)))
 
-# Hold repair on the global routes, one corner a session
-# flow/scripts/top_grt_hold.tcl runs with the fast corner and then with the
-# slow one; each session rewrites 5_1_grt.odb and leaves a done file.
-TOP_GRT_HOLD_VARS := GRT_HOLD_MARGIN=10
-$(eval $(call flow_stage,$(TOP_STAMPS),grt_hold,\
-  rm -f $(TOP_RESULTS)/5_1_2_grt_hold_fast.done $(TOP_RESULTS)/5_1_2_grt_hold_slow.done && \
-  cp $(TOP_RESULTS)/5_1_1_grt_setup.odb $(TOP_RESULTS)/5_1_grt.odb && \
-  $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_grt_hold.tcl RUN_LOG_NAME_STEM=5_1_2_grt_hold_fast \
-    CORNERS=fast GRT_HOLD_DONE=$(TOP_RESULTS)/5_1_2_grt_hold_fast.done $(TOP_GRT_HOLD_VARS) && \
-  test -f $(TOP_RESULTS)/5_1_2_grt_hold_fast.done && \
-  $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_grt_hold.tcl RUN_LOG_NAME_STEM=5_1_2_grt_hold_slow \
-    CORNERS=slow GRT_HOLD_DONE=$(TOP_RESULTS)/5_1_2_grt_hold_slow.done $(TOP_GRT_HOLD_VARS) && \
-  test -f $(TOP_RESULTS)/5_1_2_grt_hold_slow.done,grt,\
-  flow/scripts/top_grt_hold.tcl,echo $(TOP_GRT_HOLD_VARS)))
+# Timing repair on the global routes, one corner a session
+# flow/scripts/top_grt_repair.tcl repairs setup at the slow corner, hold at
+# the fast corner and hold at the slow corner; each session rewrites
+# 5_1_grt.odb and leaves a done file.
+TOP_GRT_REPAIR_VARS := GRT_HOLD_MARGIN=10
+TOP_GRT_REPAIR_DONE := $(TOP_RESULTS)/5_1_2_grt_repair
+top_grt_session = $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_grt_repair.tcl \
+    RUN_LOG_NAME_STEM=5_1_2_grt_$(1)_$(2) CORNERS=$(2) GRT_REPAIR=$(1) \
+    GRT_REPAIR_DONE=$(TOP_GRT_REPAIR_DONE)_$(1)_$(2).done $(TOP_GRT_REPAIR_VARS) && \
+  test -f $(TOP_GRT_REPAIR_DONE)_$(1)_$(2).done
+$(eval $(call flow_stage,$(TOP_STAMPS),grt_repair,\
+  rm -f $(TOP_GRT_REPAIR_DONE)_*.done && \
+  cp $(TOP_RESULTS)/5_1_1_grt.odb $(TOP_RESULTS)/5_1_grt.odb && \
+  $(call top_grt_session,setup,slow) && \
+  $(call top_grt_session,hold,fast) && \
+  $(call top_grt_session,hold,slow),grt,\
+  flow/scripts/top_grt_repair.tcl,echo $(TOP_GRT_REPAIR_VARS)))
 
 # Detailed route and fill
 $(eval $(call flow_stage,$(TOP_STAMPS),route,\
-  $$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt_hold,,$$(TOP_ROUTE_SETTINGS)))
+  $$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt_repair,,$$(TOP_ROUTE_SETTINGS)))
 
 # Post-route ECO
 # Threshold-voltage swaps on the routed database, kept only when a fresh
@@ -255,7 +258,7 @@ TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
            $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
            $(TOP_BANK_VIEWS)/pcl_bank.lef views/pcl_sensor.lef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-clock-balance top-scan-hold top-grt top-grt-hold top-route top-route-eco top-final top-image \
+.PHONY: top-synth top-floorplan top-place top-cts top-clock-balance top-scan-hold top-grt top-grt-repair top-route top-route-eco top-final top-image \
         top-image-routed
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/pdn.done
@@ -264,7 +267,7 @@ top-cts: $(TOP_STAMPS)/cts.done
 top-clock-balance: $(TOP_STAMPS)/clock_balance.done
 top-scan-hold: $(TOP_STAMPS)/scan_hold.done
 top-grt: $(TOP_STAMPS)/grt.done
-top-grt-hold: $(TOP_STAMPS)/grt_hold.done
+top-grt-repair: $(TOP_STAMPS)/grt_repair.done
 top-route: $(TOP_STAMPS)/route.done
 top-route-eco: $(TOP_STAMPS)/route_eco.done
 top-final: $(TOP_STAMPS)/final.done
