@@ -510,7 +510,12 @@ the ``clk_core`` port, with the figures of the last routed pass.
 
 The window is the bank mean plus 50 ps and minus 50 ps, which gives 100 ps
 of skew at most and leaves 50 ps between the bank mean and the 595 ps
-limit. A gated group in the spine costs a clock gate's delay (about 190 ps
+limit. The best-of-four's E9 registers take their clock late on purpose,
+near the top of the window: they capture the banks' result pins, and
+their own outputs have more than 240 ps of setup slack (top-signoff-4).
+The clock balance hangs them on a chain of BUFx4 buffers below their leaf
+nets, about 120 ps later than the other spine registers on placement
+wires. A gated group in the spine costs a clock gate's delay (about 190 ps
 for the ICGx1 at SS) on top of its branch, so each gate must hang on a tap
 at least that much earlier than the core registers' own leaves. The port
 registers of each level must also stand within 42 ps of the mean that its
@@ -543,6 +548,12 @@ every chain hop from a core register into an AXI register needs hold delay
 that the functional clocks never ask for. A stage after the clock balance
 repairs hold at the scan inputs with the shift mode's own constraints; the
 other data pins keep the functional repair after global routing.
+
+The timing repair after global routing runs one corner a session: setup
+at the slow corner, then hold at the fast corner and at the slow corner.
+With both corners loaded, OpenSTA gave the generated clock ``clk_axi`` one
+corner's delays in the other corner's checks, and the repair chased AXI
+paths that sign-off found far less short.
 
 Resets
 ------
