@@ -107,3 +107,31 @@ already misses setup (the hold endpoint's own branch rather than the
 driver's stem), and the post-route ECO's check timing one corner a session
 with sign-off's constraints, so that it can swap the stem's RVT hold
 buffers to LVT where hold keeps its margin.
+
+Cell padding for the router's markers, stopped at global route (bank-route-8t)
+------------------------------------------------------------------------------
+
+The router's markers of bank-route-5 sit where the repair's buffers crowd
+the channels beside the SRAMs' pin edges: at the third channel's east edge
+(x 226 to 231 um, y 88 to 92 um) 25 BUFx5 to BUFx16f buffers of the
+placement and wire repair share a few rows with the supply stacks that
+join the M2 rails to the M5 straps at every rail. A third attempt at those
+markers, after the cap of bank-route-5 and the longer run of bank-route-6,
+padded every cell by one site in global and detailed placement
+(``CELL_PAD_IN_SITES_GLOBAL_PLACEMENT`` and
+``CELL_PAD_IN_SITES_DETAIL_PLACEMENT`` 1 on the command line, from
+bank-route-5's floorplan, at commit 145d7bf). The hold repair after the
+tree again went through (1,801 buffers against 68, setup -59.5 ps against
+-35.7 ps), and after the repairs of global routing the incremental route
+ended in congestion:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The first global route had no overflow, and its setup repair ended at
+-55.9 ps against -68.5 ps in bank-route-5. The run stopped there, so the
+markers were not measured. Padding the whole bank leaves its channels too
+full once the repairs have added their buffers; padding only the buffers
+beside the SRAMs' pin edges, or a partial placement blockage there, is
+what remains.

@@ -781,6 +781,50 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`bank_pass7`
+   * - bank-route-8t
+     - ``pcl_bank``
+     - 145d7bf with the settings in the record
+     - global route, stopped: one site of cell padding left the incremental route congested
+     - -55.9 (estimate, after repair)
+     - -7,356
+     - -12.8 (estimate)
+     - congested
+     - \-
+     - \-
+     - :doc:`bank_pass7`
+   * - top-route-5a
+     - ``ember_pcl``
+     - 79306a0
+     - detailed route, stopped in its second iteration for the E9 branch (top-route-5)
+     - -102.9 (estimate, slow corner alone)
+     - -9,578
+     - +2.4 (FF, estimate)
+     - 0
+     - 6,296 (router, first iteration)
+     - \-
+     - :doc:`top_pass5`
+   * - top-route-5
+     - ``ember_pcl``
+     - 3606e43 (placement and tree of top-route-4)
+     - detailed route on bank-route-5, no violation after 7 iterations
+     - -23.7 (estimate, slow corner alone)
+     - -46
+     - -2.9 (FF, estimate)
+     - 0
+     - 0 (router)
+     - \-
+     - :doc:`top_pass5`
+   * - top-route-6t
+     - ``ember_pcl``
+     - 145d7bf
+     - global route on top-route-5's tree, setup repaired again at the slow corner alone
+     - -13.8 (estimate, slow corner alone)
+     - \-
+     - -2.9 (FF, estimate)
+     - 0
+     - \-
+     - \-
+     - :doc:`top_pass5`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

@@ -1,0 +1,146 @@
+Top, fifth pass: hold by corner, and the best-of-four's capture clock
+=====================================================================
+
+top-signoff-4 missed setup by 120.5 ps from the banks' result pins into the
+best-of-four's E9 registers, and hold by 165.5 ps at SS in shift and by
+50.9 to 64.9 ps in the functional mode, on hops into the AXI row words.
+This pass keeps top-route-4's placement and clock tree (commit f5afc44) and
+the bank of bank-route-5, and changes what follows the tree:
+
+- the shift-mode hold stage with ``scan_en`` freed, so that the registers
+  behind clock gates keep their hold checks (commit c14ba4b, first run in a
+  whole pass);
+- the repair after global routing works on setup alone, and hold is
+  repaired after it in a stage of its own, one corner a session: the fast
+  corner first, then the slow one (``flow/scripts/top_grt_hold.tcl``,
+  commit 79306a0);
+- the E9 registers on a delayed branch of their own (commit 3606e43).
+
+Hold, one corner a session
+--------------------------
+
+With both corners loaded, the fast corner's hold check gave ``clk_axi`` the
+slow corner's delays (:doc:`top_pass4`), so the hold repair after global
+routing stopped at -200.6 ps on AXI hops that sign-off read at -50.9 ps.
+On top-route-4's global route, outside the flow, a session with the fast
+corner alone read the worst hold at -57.6 ps, and the new stage repaired
+it to +10.0 ps with 156 buffers; the slow corner then read +31.8 ps.
+
+The shift-mode hold stage
+-------------------------
+
+With ``scan_en`` freed, the stage found the hops into the gated registers
+that it had missed before:
+
+.. code-block:: text
+
+   top_scan_hold: hold repaired at 1579 scan inputs, 4789 other data pins left to the functional repair
+   [INFO RSZ-0046] Found 842 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 1996 hold buffers.
+   top_scan_hold: shift hold -296.3 ps before, 19.9 ps after
+
+First attempt, stopped in detailed routing (top-route-5a)
+---------------------------------------------------------
+
+Without the E9 branch, the setup repair after global routing ended at
+-104.0 ps on ``u_select.e9_action[0]`` (77 endpoints), and the hold stage
+read:
+
+.. code-block:: text
+
+   top_grt_hold: fast corner, hold -71.1 -> 2.4 ps, setup 215.4 -> 215.4 ps
+   top_grt_hold: slow corner, hold 37.0 -> 37.0 ps, setup -102.9 -> -102.9 ps
+
+Hold now closed on the global routes in both corners. Setup still missed
+by about 100 ps at the best-of-four. A session with sign-off's extraction
+and constraints on top-signoff-4's database read each E9 register's slack:
+
+.. list-table::
+   :header-rows: 1
+
+   * - E9 registers (44)
+     - Worst
+     - Best
+   * - Setup at the D pin, SS
+     - -96.5 ps
+     - +180.6 ps
+   * - Setup from the output, SS
+     - +240.7 ps
+     - +490.5 ps
+   * - Hold at the D pin, SS
+     - +250.8 ps
+     - +415.4 ps
+
+Their clock arrived 454 ps after the port on average, and the banks'
+registers, which launch the results, about 100 ps later. So the E9
+registers can take their clock later by more than their worst miss. The
+clock balance now moves their clock pins onto a chain of BUFx4 buffers
+hung on each of their leaf nets, one buffer at a time until their mean
+arrival is ``CAPTURE_SKEW`` (120 ps) later on placement wires:
+
+.. code-block:: text
+
+   top_clock_balance: 44 E9 registers on 4 branches, 1 buffer each, 34.5 ps later
+   top_clock_balance: E9 branches of 5 buffers, 136.6 ps later
+   top_clock_balance: E9 registers at 587.6 ps, 138.2 ps after 449.4 ps
+
+That change was run as a trial through global route beside top-route-5a's
+detailed route, on the same tree. It read setup -23.7 ps at SS against
+-102.9 ps, so top-route-5a was stopped during its router's second
+iteration (6,296 markers after the first) and the trial went on as
+top-route-5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - top-route-4
+     - top-route-5a (stopped)
+     - top-route-5
+   * - Overflow
+     - 0
+     - 0
+     - 0
+   * - Setup after the repair (both corners in one session)
+     - -106.6 ps, 78 endpoints
+     - -104.0 ps, 77 endpoints (``u_select.e9_action[0]``)
+     - -80.5 ps, 35 endpoints (``u_axi.axi_rdata[1]``)
+   * - Hold after the repair
+     - -200.6 ps (two-corner artefact)
+     - FF +2.4 ps (297 buffers), SS +37.0 ps
+     - FF -2.9 ps (276 buffers), SS +31.1 ps
+   * - Setup, slow corner alone, after the hold stage
+     - \-
+     - -102.9 ps
+     - -23.7 ps
+
+The session that holds both corners still reads setup 57 ps worse than
+the slow corner's own session after the hold stage (-80.5 ps against
+-23.7 ps, on the AXI read data), so the same artefact also steers the setup
+repair towards AXI paths. A setup repair of one corner a session is the
+next step there.
+
+Setup repair by corner, judged at global route (top-route-6t)
+--------------------------------------------------------------
+
+Beside top-route-5's detailed route, its tree went through global route
+again in a trial folder with two variants of the repair after it. In the
+first, the global route stage made no timing repair and the new stage
+repaired setup at the slow corner, then hold at the fast and the slow
+corner, one corner a session. In the second, the stage kept its
+two-corner setup repair (top-route-5's own database after it) and the new
+stage ran the same three sessions:
+
+.. code-block:: text
+
+   no repair in the global route stage:
+   top_grt_repair: slow corner, setup repair, hold -51.6 -> -51.6 ps, setup -122.1 -> -37.1 ps
+   top_grt_repair: fast corner, hold repair, hold -70.8 -> -2.9 ps, setup 212.1 -> 212.1 ps
+   top_grt_repair: slow corner, hold repair, hold 24.2 -> 24.2 ps, setup -37.1 -> -37.1 ps
+   setup repair in the global route stage first:
+   top_grt_repair: slow corner, setup repair, hold -51.6 -> -51.6 ps, setup -23.7 -> -13.8 ps
+   top_grt_repair: fast corner, hold repair, hold -70.8 -> -2.9 ps, setup 212.1 -> 212.1 ps
+   top_grt_repair: slow corner, hold repair, hold 31.1 -> 31.1 ps, setup -13.8 -> -13.8 ps
+
+The second variant is the main line's flow from commit 145d7bf. It has not
+run through detailed routing.
