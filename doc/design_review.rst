@@ -43,10 +43,10 @@ Faults in the plan
      - Clock tree stage of the top. The divider is fed from the spine's
        delay chain, which the clock balance stage then shortens with it.
        The divider's clock input now runs through a repeater every 80 um.
-       On the routed top the AXI registers' mean arrival is 514.3 ps at SS
-       against the boundary registers' 497.5 ps (top-signoff-4). Flat
-       insertion is 642.0 ps at an SRAM of ``u_bank_ne``, over 595 ps
-       (flat-4, open).
+       On the routed top the AXI registers' mean arrival is 548.0 ps at SS
+       against the boundary registers' 512.4 ps (top-signoff-5). Flat
+       insertion is 627.4 ps at an AXI row word register, over 595 ps
+       (flat-5, open).
    * - R7
      - A 1.4% top share of the 2% IR budget is short of the 1.67% that the
        top needs at a 50 um bump pitch.

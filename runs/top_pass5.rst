@@ -144,3 +144,18 @@ stage ran the same three sessions:
 
 The second variant is the main line's flow from commit 145d7bf. It has not
 run through detailed routing.
+
+Detailed route
+--------------
+
+On 8 threads with the router's own stop, top-route-5 reached no violation
+after seven iterations, in 2 h 14 min (peak 21.2 GB):
+
+.. code-block:: text
+
+   6387 1626 1262 33 8 8 0
+
+The post-route ECO stage made no swap, as set. Its own session, both
+corners with the flow's constraints, read setup +57.9 ps and hold
+-175.8 ps, figures that the two-corner artefact above makes meaningless
+for the AXI paths.
