@@ -825,6 +825,39 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`top_pass5`
+   * - top-signoff-5
+     - ``ember_pcl``
+     - 8ee72d2
+     - sign-off, whole, on top-route-5
+     - -39.2
+     - -235
+     - -93.7 (SS, shift), -25.9 (FF)
+     - 0
+     - 0 (router), deck clean
+     - 2,178
+     - :doc:`top_pass5`
+   * - flat-5
+     - both
+     - 8ee72d2
+     - flat timing, extracted (top-signoff-5 with bank-signoff-6), func at SS, TT and FF
+     - -103.1
+     - -14,766
+     - +10.0 (SS), +4.6 (TT), -14.7 (FF); shift -137.1 (SS)
+     - \-
+     - \-
+     - \-
+     - :doc:`top_pass5`
+   * - targets-5, scan-5, xcheck-5
+     - both
+     - 8ee72d2
+     - layout targets, scan shift, four-state reset on the routed netlists, all passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`top_pass5`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

@@ -159,3 +159,86 @@ The post-route ECO stage made no swap, as set. Its own session, both
 corners with the flow's constraints, read setup +57.9 ps and hold
 -175.8 ps, figures that the two-corner artefact above makes meaningless
 for the AXI paths.
+
+Sign-off and flat timing
+------------------------
+
+top-signoff-5 ran whole on 9 workers in 62 minutes: routing, DRC (258
+rules, on 601 windows), LVS, the static drop (0.78% on VDD, 0.68% on VSS,
+0.15% and 0.22% on the sensor's rails), equivalence, gate-level
+simulation, bench, mutants and coverage pass. Its verdict is OPEN on
+slack, clocks, electrical and levels (the banks' own run, bank-signoff-6,
+is OPEN). flat-5 joins it with bank-signoff-6; since this pass the flat
+check also times the functional mode at TT and reports each bank's clock
+arrivals at every corner.
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.039197 ns (at least 0), u_ingress.write_data[95]$_DFF_P_/QN to u_bank_sw/in_wr_data[95]; 15 of 4872 endpoints miss
+   fail hold/func/FF: -0.025885 ns (at least 0), scan_in[1] to u_bank_sw/scan_in[1]; 5 of 4847 endpoints miss
+   fail hold/scan_shift/SS: -0.093745 ns (at least 0), axi_wdata[26] to u_axi.g_row_word[2].g_byte[3].value[2]$_DFF_P_/D; 295 of 4872 endpoints miss
+   fail removal/scan_shift/FF: -0.054324 ns (at least 0), u_axi_reset_sync.g_stage[1].u_flop/QN to u_axi_reset_port.g_stage[0].u_flop/RESETN
+   fail port_skew/func/SS/clk_core: 0.11501 ns (at most 0.042), u_sense_if.droop_flag$_DFF_P_/CLK at 0.3973, mean 0.5124
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-signoff-4, flat-4
+     - top-signoff-5, flat-5
+   * - Top setup at SS
+     - -120.5 ps, 66 endpoints (the banks' result pins to the best-of-four)
+     - -39.2 ps, 15 endpoints (the write data broadcast)
+   * - Top hold, func at SS, TT, FF
+     - -64.9 ps, -57.2 ps, -50.9 ps
+     - met, -0.7 ps, -25.9 ps (``scan_in`` to a bank pin)
+   * - Top hold in shift at SS
+     - -165.5 ps (sensor synchronizer to an AXI row word's scan input)
+     - -93.7 ps (``axi_wdata`` to an AXI row word's data pin)
+   * - Top slew pins at SS
+     - 23, worst 383 ps
+     - 43, worst 534 ps
+   * - Top clock pin slew at TT
+     - 129 ps on 7 pins
+     - 165 ps on 7 pins
+   * - Top port register skew at SS
+     - 108.4 ps
+     - 115.0 ps
+   * - Flat setup at SS, func
+     - -99.8 ps
+     - -103.1 ps (write data into ``u_bank_sw``)
+   * - Flat hold, func at SS, TT and FF
+     - -64.9 ps, not run, -50.9 ps
+     - +10.0 ps, +4.6 ps, -14.7 ps
+   * - Flat shift setup and hold at SS
+     - +79.6 ps, -165.5 ps
+     - +70.0 ps, -137.1 ps
+   * - Flat insertion, skew
+     - 642.0 ps, 233.7 ps
+     - 627.4 ps (an AXI row word register), 210.4 ps
+   * - Bank input budget, four placements
+     - 529.8 to 707.3 ps
+     - 575.2 to 727.7 ps
+   * - Bank output budget, four placements
+     - 628.9 to 662.1 ps
+     - 513.3 to 531.1 ps
+   * - Sensor hold at FF
+     - -22.8 ps
+     - +12.4 ps
+
+The E9 branch did what it was for: the best-of-four no longer sets the
+top's setup figure, and the bank output budgets hold in all four
+placements. Functional hold is met at SS and within 26 ps at FF, against
+51 to 65 ps before, and the shift hops into the gated registers are
+repaired. What is left in shift are the AXI input ports into the row
+words' data pins: the shift hold stage takes only the scan inputs, and
+the functional repair times those paths with the functional clocks, where
+the AXI registers are not clocked through the test mux. The write
+broadcast to the south-west bank now sets setup, at the top and flat. The
+slew count rose from 23 to 43 pins at SS; which nets they are was not
+traced in this pass.
+
+On the same databases the layout targets, the scan shift through all 20
+chains of the top and the 4 of the bank, and the four-state reset
+simulation on the routed netlists passed (targets-5, scan-5, xcheck-5),
+and ``make handoff`` rebuilt all 19 views and read each back.
