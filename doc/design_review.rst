@@ -58,8 +58,8 @@ Faults in the plan
      - IR runs of each level: the bank dropped 1.87% with M5 straps
        5.4 um apart (bank-signoff-3) and 0.46% on VDD and 0.45% on VSS with
        them 2.7 um apart (bank-signoff-4), within 0.8%; the top drops 0.78%
-       on VDD, 0.70% on VSS and 0.15% and 0.22% on the sensor's rails,
-       within 1.2% (top-signoff-4).
+       on VDD, 0.68% on VSS and 0.15% and 0.22% on the sensor's rails,
+       within 1.2% (top-signoff-5).
 
 Cases from a second reading
 ---------------------------
