@@ -45,8 +45,14 @@ proc grt_repair_figures {when} {
 
 lassign [grt_repair_figures "$corner corner before the $kind repair"] hold_before setup_before
 
+# Repair slew and capacitance at the slow corner first
+# After the global route stage's own electrical repair, a session of the
+# slow corner alone still read _09154_/B at 434 ps of slew, on a 200 um
+# net from the spine's south end (top-route-5), and sign-off found 43 pins
+# over the 320 ps limit.
 global_route -start_incremental
 if {$kind eq "setup"} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 } else {
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0 -verbose
