@@ -242,3 +242,15 @@ On the same databases the layout targets, the scan shift through all 20
 chains of the top and the 4 of the bank, and the four-state reset
 simulation on the routed netlists passed (targets-5, scan-5, xcheck-5),
 and ``make handoff`` rebuilt all 19 views and read each back.
+
+After sign-off, two more changes were judged on top-route-5's tree. The
+slow corner's session of the repair after global routing now repairs slew
+and capacitance before setup: on top-route-5 that session read
+``_09154_/B`` at 434 ps, on a 200 um net from the spine's south end that
+sign-off also reports worst (534 ps), after the global route stage's own
+electrical repair. With the change it inserted 17 buffers, reported no
+pin over the limit and ended setup at -13.8 ps as before (commit
+733f6d8). A shift hold stage that also repairs the paths from
+the ports, for the AXI inputs above, found 1,315 endpoints instead of 842
+and stopped at the resizer's buffer cap after 3,350 buffers
+(``RSZ-0060``), so it was not kept; the AXI inputs' shift hold is open.

@@ -46,9 +46,10 @@ configuration, constraints and testbench of commit d5be227. The top of
 top-route-5 has the placement and clock tree of top-route-4 (commit
 f5afc44) and the stages after the tree of commit 3606e43; top-signoff-5
 ran with the configuration, constraints, testbench and scripts of commit
-8ee72d2, as did flat-5, targets-5, scan-5 and xcheck-5. The main line's repair after global routing (commit 145d7bf)
-has changed since top-route-5 and has only been judged at global route
-(top-route-6t), so the main line no longer rebuilds top-route-5 exactly.
+8ee72d2, as did flat-5, targets-5, scan-5 and xcheck-5. The main line's repair after global routing (commits 145d7bf
+and 733f6d8) has changed since top-route-5 and has only been judged at
+global route (top-route-6t), so the main line no longer rebuilds
+top-route-5 exactly.
 The function checks are from commit bcaddbc (function-3).
 
 | Target | Specification | Measured | Run |
@@ -106,8 +107,10 @@ figure, and the project's own checks have keys without a colon there.
   against 100 ps (flat-5). Port registers stand up to 49 ps (bank) and
   115 ps (top) from their mean, and 7 clock pins of the top's write valid
   registers see 165 ps of slew at TT.
-- Slew. 43 pins over the limit at the top (worst 534 ps) and 40 in the
-  bank (worst 404 ps), on data nets.
+- Slew. 43 pins over the limit at the top (worst 534 ps, on 200 um nets
+  from the spine's south end) and 40 in the bank (worst 404 ps), on data
+  nets. The main line now repairs slew again in the slow corner's session
+  after global routing, which cleared the top's in top-route-6t.
 
 ## Building and testing
 
