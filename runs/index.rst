@@ -816,8 +816,8 @@ diagnosis and the fix.
      - :doc:`top_pass5`
    * - top-route-6t
      - ``ember_pcl``
-     - 145d7bf
-     - global route on top-route-5's tree, setup repaired again at the slow corner alone
+     - 145d7bf, 733f6d8
+     - global route on top-route-5's tree, setup (and from 733f6d8 slew) repaired again at the slow corner alone
      - -13.8 (estimate, slow corner alone)
      - \-
      - -2.9 (FF, estimate)
