@@ -40,17 +40,17 @@ failing test. No RTL changed in this pass.
 ## Targets and results
 
 Figures come from the runs listed in [runs/index.rst](runs/index.rst). The
-bank of bank-route-5 was built from the flow of commit a6c2721; bank-
-signoff-6 signed off its router's own database with the configuration,
-constraints and testbench of commit d5be227. The top of top-route-5 has
-the placement and clock tree of top-route-4 (commit f5afc44) and the
-stages after the tree of commit 3606e43; top-signoff-5 ran with the
-configuration, constraints, testbench and scripts of commit 8ee72d2, as
-did flat-5, targets-5, scan-5 and xcheck-5. The main line's repair after
-global routing (commits 145d7bf and 733f6d8) has changed since top-route-5
-and has only been judged at global route (top-route-6t), so the main line
-no longer rebuilds top-route-5 exactly. The function checks are from
-commit bcaddbc (function-3).
+bank of bank-route-5 was built from the flow of commit a6c2721;
+bank-signoff-6 signed off its router's own database with the
+configuration, constraints and testbench of commit d5be227. The top of
+top-route-5 has the placement and clock tree of top-route-4 (commit
+f5afc44) and the stages after the tree of commit 3606e43; top-signoff-5
+ran with the configuration, constraints, testbench and scripts of commit
+8ee72d2, as did flat-5, targets-5, scan-5 and xcheck-5. The main line's
+repair after global routing (commits 145d7bf and 733f6d8) has changed
+since top-route-5 and has only been judged at global route (top-route-6t),
+so the main line no longer rebuilds top-route-5 exactly. The function
+checks are from commit bcaddbc (function-3).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
