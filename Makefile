@@ -18,7 +18,10 @@ FORCE:
 # A stage runs again only when the content of one of its inputs or the
 # stage before it has changed. Each stage keeps the hash of its inputs in
 # STAMPS/STAGE.hash, rewritten only when the hash changes, and marks its
-# completion in STAMPS/STAGE.done.
+# completion in STAMPS/STAGE.done. A stage that reads another level's
+# results takes that level's stage as an order-only prerequisite of its
+# hash, so that the results are built before they are hashed and a rebuild
+# that leaves them as they were runs nothing.
 #   $(1) stamp folder, $(2) stage, $(3) commands, $(4) stage before,
 #   $(5) input files, $(6) command that prints the stage's settings
 define flow_stage

@@ -132,7 +132,7 @@ $(eval $(call flow_stage,$(TOP_STAMPS),cts,\
 # 4_2_clock_balance.done behind on success.
 TOP_BALANCE_MEAN := $(BANK_VIEWS_DIR)/pcl_bank_ss.mean
 TOP_BALANCE_VARS := BALANCE_BANK_MEAN=$(TOP_BALANCE_MEAN) BALANCE_PIN_CORRELATION=23 BALANCE_TOLERANCE=12 CAPTURE_SKEW=120
-$(TOP_STAMPS)/clock_balance.done: $(BANK_STAMPS)/views.done
+$(TOP_STAMPS)/clock_balance.hash: | $(BANK_STAMPS)/views.done
 $(eval $(call flow_stage,$(TOP_STAMPS),clock_balance,\
   rm -f $(TOP_RESULTS)/4_2_clock_balance.done && \
   cp $(TOP_RESULTS)/4_1_cts.odb $(TOP_RESULTS)/4_cts.odb && \
@@ -210,25 +210,35 @@ $(eval $(call flow_stage,$(TOP_STAMPS),route,\
   $$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt_repair,,$$(TOP_ROUTE_SETTINGS)))
 
 # Post-route ECO
-# Threshold-voltage swaps on the routed database, kept only when a fresh
-# session times the result better (flow/scripts/route_eco.tcl). The stage
-# makes no swap at the top for now: on the bank, its check kept 36 hold
-# swaps that its own two-corner session timed as no worse (setup +2.7 ps
-# before and after), and sign-off then read setup at SS 13 ps worse (-79.4
-# to -92.7 ps, bank-signoff-4 to bank-signoff-5) and hold unchanged. The
-# check must time one corner a session, as sign-off does, before its
-# verdict is trusted.
-TOP_ECO_VARS := ECO_PASSES=0 ECO_SETUP_GUARD=10 ECO_SLVT_SHARE=0.05
+# Threshold-voltage swaps on the routed database, one corner a session
+# (flow/scripts/route_eco.tcl): setup at the slow corner, hold at the fast
+# corner, the hold swaps' setup guard at the slow corner, then the check at
+# each corner. The swaps are kept only if both corners time the result
+# better. The two-corner version's verdicts disagreed with sign-off (on the
+# bank, setup 13 ps worse after swaps that its session timed as no worse).
+# The sessions time the banks with the routed bank's views, as sign-off
+# does, where the earlier stages take the views from the bank's tree.
+TOP_ECO_VARS := ECO_SDC=constraints/ember_pcl_flow.sdc ECO_PASSES=2 ECO_SETUP_GUARD=10 ECO_HOLD_GUARD=10 ECO_SLVT_SHARE=0.05
+TOP_ECO_FILES := $(addprefix $(TOP_RESULTS)/5_4_route_eco,.done .odb .setup.swaps .hold.swaps .swaps \
+                   .slow.before .fast.before .slow.after .fast.after)
+top_eco_session = $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/route_eco.tcl \
+    RUN_LOG_NAME_STEM=5_4_route_eco_$(1) CORNERS=$(2) ECO_STEP=$(1) $(TOP_ECO_VARS) \
+    BANK_VIEWS=$(BANK_VIEWS_DIR)
 $(eval $(call flow_stage,$(TOP_STAMPS),route_eco,\
-  rm -f $(TOP_RESULTS)/5_4_route_eco.done && \
-  $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco $(TOP_ECO_VARS) && \
-  $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/route_eco_check.tcl RUN_LOG_NAME_STEM=5_4_route_eco_check && \
+  rm -f $(TOP_ECO_FILES) && \
+  $(call top_eco_session,setup,slow) && \
+  $(call top_eco_session,hold,fast) && \
+  $(call top_eco_session,guard,slow) && \
+  $(call top_eco_session,check_slow,slow) && \
+  $(call top_eco_session,check_fast,fast) && \
   test -f $(TOP_RESULTS)/5_4_route_eco.done,route,\
-  flow/scripts/route_eco.tcl flow/scripts/route_eco_check.tcl,echo $(TOP_ECO_VARS)))
+  flow/scripts/route_eco.tcl $(TOP_SDC) $(BANK_VIEWS_DIR)/pcl_bank_ss.lib $(BANK_VIEWS_DIR)/pcl_bank_ff.lib,\
+  echo $(TOP_ECO_VARS)))
+$(TOP_STAMPS)/route_eco.hash: | $(BANK_STAMPS)/views.done
 
 # Final database, report and GDS
 # The banks' layout is merged in, so the routed bank comes first.
-$(TOP_STAMPS)/final.done: $(BANK_STAMPS)/final.done
+$(TOP_STAMPS)/final.hash: | $(BANK_STAMPS)/final.done
 $(eval $(call flow_stage,$(TOP_STAMPS),final,\
   $$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,route_eco,\
   $(TOP_BANK_GDS) flow/scripts/top_final_rc.tcl flow/scripts/final_names.tcl,$$(TOP_FINAL_SETTINGS)))

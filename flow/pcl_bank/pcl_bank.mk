@@ -102,21 +102,28 @@ $(eval $(call flow_stage,$(BANK_STAMPS),route,\
   $$(BANK_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,grt,,$$(BANK_ROUTE_SETTINGS)))
 
 # Post-route ECO
-# Threshold-voltage swaps on the routed database, kept only when a fresh
-# session times the result better (flow/scripts/route_eco.tcl).
-# The stage makes no swap for now: its check kept 36 hold swaps that its
-# own two-corner session timed as no worse (setup +2.7 ps before and
-# after), and sign-off then read setup at SS 13 ps worse (-79.4 to
-# -92.7 ps, bank-signoff-4 to bank-signoff-5) and hold unchanged. The check
-# must time one corner a session, as sign-off does, before its verdict is
-# trusted.
-BANK_ECO_VARS := ECO_PASSES=0 ECO_SETUP_GUARD=10 ECO_SLVT_SHARE=0.05
+# Threshold-voltage swaps on the routed database, one corner a session
+# (flow/scripts/route_eco.tcl): setup at the slow corner, hold at the fast
+# corner, the hold swaps' setup guard at the slow corner, then the check at
+# each corner. The swaps are kept only if both corners time the result
+# better. The two-corner version kept 36 hold swaps that its own session
+# timed as no worse (setup +2.7 ps before and after), and sign-off then
+# read setup at SS 13 ps worse (-79.4 to -92.7 ps, bank-signoff-4 to
+# bank-signoff-5).
+BANK_ECO_VARS := ECO_SDC=constraints/pcl_bank_flow.sdc ECO_PASSES=2 ECO_SETUP_GUARD=10 ECO_HOLD_GUARD=10 ECO_SLVT_SHARE=0.05
+BANK_ECO_FILES := $(addprefix $(BANK_RESULTS)/5_4_route_eco,.done .odb .setup.swaps .hold.swaps .swaps \
+                    .slow.before .fast.before .slow.after .fast.after)
+bank_eco_session = $$(BANK_ORFS) run RUN_SCRIPT=flow/scripts/route_eco.tcl \
+    RUN_LOG_NAME_STEM=5_4_route_eco_$(1) CORNERS=$(2) ECO_STEP=$(1) $(BANK_ECO_VARS)
 $(eval $(call flow_stage,$(BANK_STAMPS),route_eco,\
-  rm -f $(BANK_RESULTS)/5_4_route_eco.done && \
-  $$(BANK_ORFS) run RUN_SCRIPT=flow/scripts/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco $(BANK_ECO_VARS) && \
-  $$(BANK_ORFS) run RUN_SCRIPT=flow/scripts/route_eco_check.tcl RUN_LOG_NAME_STEM=5_4_route_eco_check && \
+  rm -f $(BANK_ECO_FILES) && \
+  $(call bank_eco_session,setup,slow) && \
+  $(call bank_eco_session,hold,fast) && \
+  $(call bank_eco_session,guard,slow) && \
+  $(call bank_eco_session,check_slow,slow) && \
+  $(call bank_eco_session,check_fast,fast) && \
   test -f $(BANK_RESULTS)/5_4_route_eco.done,route,\
-  flow/scripts/route_eco.tcl flow/scripts/route_eco_check.tcl,echo $(BANK_ECO_VARS)))
+  flow/scripts/route_eco.tcl $(BANK_SDC),echo $(BANK_ECO_VARS)))
 
 # Final database, report and GDS
 $(eval $(call flow_stage,$(BANK_STAMPS),final,\

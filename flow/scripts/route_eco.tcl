@@ -1,4 +1,4 @@
-# Post-route timing ECO
+# Post-route timing ECO, one corner a session
 
 # The last setup and hold misses are fixed on the routed database by
 # threshold-voltage swaps alone. ASAP7 draws each cell the same at every
@@ -7,72 +7,216 @@
 # buffers and rerouted in a fresh session gave every net new guides, and the
 # detailed router then reported 377,144 violations (runs/clock_balance.rst).
 #
-# Setup: cells on failing paths move to a faster threshold (RVT to LVT,
-# then LVT to SLVT while SLVT stays within its share), where hold does not
-# get worse.
-# Hold: cells on failing paths move to a slower threshold (SLVT to LVT,
-# LVT to RVT) where the setup slack through the cell keeps ECO_SETUP_GUARD
-# ps. A swap stays only if its path's slack improves. Timing comes from the routed wires, extracted here.
+# Each session loads one corner alone, as sign-off times them. A session
+# with the slow and fast corners loaded together timed the bank's 36 hold
+# swaps as no worse (setup +2.7 ps before and after), and sign-off then read
+# setup at SS 13 ps worse (bank-signoff-4 to bank-signoff-5). The steps,
+# chosen by ECO_STEP, run in this order:
 #
-# It starts from the router's own database, 5_3_fillcell.odb, so that it
-# can run again, and writes the swaps and the starting figures; the check
-# that follows applies them and decides which database becomes 5_route.odb.
+#   setup (slow corner): cells on failing setup paths move to a faster
+#     threshold (RVT to LVT, then LVT to SLVT while SLVT stays within its
+#     share); a swap stays if its endpoint's slack improves.
+#   hold (fast corner): the setup swaps are applied, and each one that takes
+#     the hold slack through its cell below ECO_HOLD_GUARD ps, and lower than
+#     it was, is undone. Then cells on failing hold paths move to a slower
+#     threshold (SLVT to LVT, LVT to RVT); a swap stays if its endpoint's
+#     slack improves.
+#   guard (slow corner): every swap is applied, and each hold swap that
+#     takes the setup slack through its cell below ECO_SETUP_GUARD ps, and
+#     lower than it was, is undone.
+#   check_slow (slow corner): the last list is applied to the router's own
+#     database, which is written as 5_4_route_eco.odb before extraction
+#     (extraction drops the router's patches: an earlier version wrote the
+#     database after it, and sign-off's routing check then found 16,893
+#     minimum-area and corner-spacing markers on the top), then timed.
+#   check_fast (fast corner): 5_4_route_eco.odb is timed, and it replaces
+#     the routed database only if, at both corners, worst setup and hold
+#     slack and their TNS are no worse (a worst slack may fall to zero) and
+#     one of them is better. Otherwise the router's database itself becomes
+#     5_route.odb.
 #
-# Environment, beside the flow's: ECO_PASSES (passes of each kind),
-# ECO_SETUP_GUARD (ps), ECO_SLVT_SHARE (largest SLVT share of the cells).
+# Every step but check_fast loads the router's own database,
+# 5_3_fillcell.odb. The setup and hold steps first time their corner on it
+# as routed, for the figures that the check compares with, and then swap
+# cells in the session; check_slow applies the last list before extraction.
+# Timing in a session after many swaps decides nothing on its own: in
+# trials a two-corner session's worst setup slack read -2,468 ps where a
+# fresh session of the same cells read +11.5 ps (both without the extracted
+# wires, see eco_extract).
+#
+# The typical corner is not timed here.
+#
+# Environment, beside the flow's: CORNERS (one corner), ECO_STEP, ECO_SDC
+# (the flow's constraints, read with the tree built), ECO_PASSES
+# (passes of each kind), ECO_SETUP_GUARD and ECO_HOLD_GUARD (ps),
+# ECO_SLVT_SHARE (largest SLVT share of the logic cells).
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
-set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-
-set block [ord::get_db_block]
-set db [ord::get_db]
-set ::eco_original [dict create]
-foreach inst [$block getInsts] {
-  dict set ::eco_original [$inst getName] [[$inst getMaster] getName]
+if {[llength $::env(CORNERS)] != 1} {
+  error "route_eco: one corner a session, not '$::env(CORNERS)'"
 }
-set passes $::env(ECO_PASSES)
-set guard_ps $::env(ECO_SETUP_GUARD)
-set slvt_share $::env(ECO_SLVT_SHARE)
-
-# Report the starting point
-proc eco_report {label} {
-  set setup [sta::worst_slack_cmd max]
-  set hold [sta::worst_slack_cmd min]
-  puts [format "route_eco: %s, worst setup %.1f ps, worst hold %.1f ps, setup TNS %.1f ps" \
-    $label [expr {$setup * 1e12}] [expr {$hold * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}]]
+set corner $::env(CORNERS)
+set step $::env(ECO_STEP)
+set step_corner [dict create setup slow hold fast guard slow check_slow slow check_fast fast]
+if {![dict exists $step_corner $step]} {
+  error "route_eco: ECO_STEP is '$step', not one of [dict keys $step_corner]"
 }
-eco_report "before"
-set figures [open $::env(RESULTS_DIR)/5_4_route_eco.before w]
-puts $figures [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] [sta::worst_slack_cmd min] \
-  [sta::total_negative_slack_cmd min]]
-close $figures
+if {[dict get $step_corner $step] ne $corner} {
+  error "route_eco: step $step runs at the [dict get $step_corner $step] corner, not '$corner'"
+}
+set results $::env(RESULTS_DIR)
+set guard_setup [expr {$::env(ECO_SETUP_GUARD) * 1e-12}]
+set guard_hold [expr {$::env(ECO_HOLD_GUARD) * 1e-12}]
 
-# Count the logic cells at each threshold
-proc eco_count {block vt} {
+# Swap lists
+# One line a swap: instance, its master in the router's database, its new
+# master, and the kind of repair that made it (setup or hold).
+proc eco_read_swaps {name} {
+  set path $::env(RESULTS_DIR)/$name
+  if {![file exists $path]} {
+    error "route_eco: $path not found; the steps run in order"
+  }
+  set file [open $path]
+  set swaps {}
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    if {[llength $line] != 4 || [lindex $line 3] ni {setup hold}} {
+      close $file
+      error "route_eco: cannot read '$line' in $path"
+    }
+    lappend swaps $line
+  }
+  close $file
+  return $swaps
+}
+
+proc eco_write_swaps {name swaps} {
+  set file [open $::env(RESULTS_DIR)/$name w]
+  foreach swap $swaps {
+    puts $file $swap
+  }
+  close $file
+}
+
+# Apply a list to the database before extraction
+proc eco_apply_swaps {swaps} {
+  set block [ord::get_db_block]
+  foreach swap $swaps {
+    lassign $swap name from to kind
+    set inst [$block findInst $name]
+    set master [[ord::get_db] findMaster $to]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      error "route_eco: cannot swap $name to $to"
+    }
+    if {[[$inst getMaster] getName] ne $from} {
+      error "route_eco: $name is [[$inst getMaster] getName], not $from"
+    }
+    $inst swapMaster $master
+  }
+  puts "route_eco: [llength $swaps] swaps applied to the routed database"
+}
+
+# The platform's via resistances
+# The technology LEF gives the cut layers no resistance; the platform's
+# parasitics script gives them to the placement and global route
+# estimates. Extraction reads them from the cut layers.
+proc eco_via_resistance {} {
+  set file [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set tech [ord::get_db_tech]
   set count 0
-  foreach inst [$block getInsts] {
-    if {[string match "*_ASAP7_75t_$vt" [[$inst getMaster] getName]]} {
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)} $line -> layer kohm]} {
+      set cut [$tech findLayer $layer]
+      if {$cut eq "NULL"} {
+        error "route_eco: via layer $layer not in the technology"
+      }
+      $cut setResistance [expr {$kohm * 1000.0}]
       incr count
     }
   }
-  return $count
-}
-set slvt_cells [eco_count $block SL]
-set logic_cells [expr {[eco_count $block L] + [eco_count $block R] + $slvt_cells}]
-
-# List the failing endpoints with their paths' cells
-# The paths are read out before any swap, which invalidates them.
-proc eco_failing {min_max} {
-  set failing {}
-  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 2000 -endpoint_path_count 1 \
-                      -slack_max 0] {
-    lappend failing [list [get_full_name [[$path_end vertex] pin]] [eco_path_cells $path_end]]
+  close $file
+  if {$count == 0} {
+    error "route_eco: no via resistance in $::env(PLATFORM_DIR)/setRC.tcl"
   }
-  return $failing
+}
+
+# Extract the routed wires and time with them
+# The timer takes extracted parasitics only from a SPEF file: a session
+# that extracted and timed straight away timed the bank's nets with their
+# pin loads alone (place8188/Y at 2.5 fF, where sign-off's extraction reads
+# 19.1 fF), and read the write command path at +228.8 ps where sign-off
+# read +61.6 ps on the same database.
+proc eco_extract {} {
+  eco_via_resistance
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_route_eco.$::env(CORNERS).$::env(ECO_STEP).spef
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+}
+
+# Load a database with no constraints, extract it, then read the flow's
+# own constraints with the tree built, as sign-off reads its modes: the
+# port budgets then stand on this layout's mean clock arrival. The
+# database's own SDC pins each port's budget to one register's clock pin,
+# and OpenSTA cannot replace such an input delay (a session that read the
+# constraints over it stopped in enqueueRefPinInputDelays).
+proc eco_load {odb {swaps {}}} {
+  set empty $::env(RESULTS_DIR)/5_4_route_eco.none.sdc
+  set file [open $empty w]
+  puts $file "# No constraints: flow/scripts/route_eco.tcl reads \$::env(ECO_SDC) after extraction."
+  close $file
+  load_design $odb [file tail $empty]
+  if {[llength $swaps] > 0} {
+    eco_apply_swaps $swaps
+  }
+  if {$::env(ECO_STEP) eq "check_slow"} {
+    orfs_write_db $::env(RESULTS_DIR)/5_4_route_eco.odb
+  }
+  eco_extract
+  set ::clock_tree_built 1
+  source $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc eco_figures {} {
+  return [list [sta::worst_slack_cmd max] [sta::total_negative_slack_cmd max] \
+            [sta::worst_slack_cmd min] [sta::total_negative_slack_cmd min]]
+}
+
+proc eco_report {label} {
+  lassign [eco_figures] setup setup_tns hold hold_tns
+  puts [format "route_eco: %s corner, %s: worst setup %.1f ps, setup TNS %.1f ps, worst hold %.1f ps, hold TNS %.1f ps" \
+    $::env(CORNERS) $label [expr {$setup * 1e12}] [expr {$setup_tns * 1e12}] \
+    [expr {$hold * 1e12}] [expr {$hold_tns * 1e12}]]
+}
+
+proc eco_write_figures {name} {
+  set file [open $::env(RESULTS_DIR)/$name w]
+  puts $file [eco_figures]
+  close $file
+}
+
+proc eco_read_figures {name} {
+  set path $::env(RESULTS_DIR)/$name
+  if {![file exists $path]} {
+    error "route_eco: $path not found; the steps run in order"
+  }
+  set file [open $path]
+  set figures [string trim [read $file]]
+  close $file
+  if {[llength $figures] != 4} {
+    error "route_eco: cannot read '$figures' in $path"
+  }
+  foreach figure $figures {
+    if {![string is double -strict $figure]} {
+      error "route_eco: cannot read '$figures' in $path"
+    }
+  }
+  return $figures
 }
 
 # Tell a cell of the clock network
@@ -113,26 +257,42 @@ proc eco_path_cells {path_end} {
   return $cells
 }
 
-# Swap a cell's threshold, or return 0 if its library has no such cell
-proc eco_swap {name from to} {
-  set cell [get_cells $name]
-  set master [get_property $cell ref_name]
+# List the failing endpoints with their paths' cells
+# The paths are read out before any swap, which invalidates them.
+proc eco_failing {min_max} {
+  set failing {}
+  foreach path_end [find_timing_paths -path_delay $min_max -group_path_count 2000 -endpoint_path_count 1 \
+                      -slack_max 0] {
+    lappend failing [list [get_full_name [[$path_end vertex] pin]] [eco_path_cells $path_end]]
+  }
+  return $failing
+}
+
+proc eco_endpoint {name} {
+  set endpoint [get_pins -quiet $name]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports $name]
+  }
+  return $endpoint
+}
+
+# The master of a cell at another threshold, or "" if the library has none
+proc eco_target {master from to} {
   if {![string match "*_ASAP7_75t_$from" $master]} {
-    return 0
+    return ""
   }
   set target [get_lib_cells -quiet */[regsub "_75t_$from\$" $master "_75t_$to"]]
   if {$target eq ""} {
-    return 0
+    return ""
   }
-  replace_cell $cell [lindex $target 0]
-  return 1
+  return [get_name [lindex $target 0]]
 }
 
-proc eco_undo {name from to} {
-  eco_swap $name $to $from
+proc eco_replace {name master} {
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$master] 0]
 }
 
-# Output pins' worst slack through a cell, in ps
+# Output pins' worst slack through a cell
 proc eco_cell_slack {name property} {
   set worst 1e9
   foreach pin [get_pins -quiet $name/*] {
@@ -146,99 +306,182 @@ proc eco_cell_slack {name property} {
   return $worst
 }
 
-proc eco_cell_setup {name} {
-  return [eco_cell_slack $name slack_max]
-}
-
-proc eco_cell_hold {name} {
-  return [eco_cell_slack $name slack_min]
-}
-
-# Repair setup with faster cells
-set setup_swaps 0
-for {set pass 1} {$pass <= $passes} {incr pass} {
-  set made 0
-  foreach failing [eco_failing max] {
-    lassign $failing endpoint_name names
-    set endpoint [get_pins -quiet $endpoint_name]
-    if {$endpoint eq ""} {
-      set endpoint [get_ports $endpoint_name]
+proc eco_count {vt} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "*_ASAP7_75t_$vt" [[$inst getMaster] getName]]} {
+      incr count
     }
-    foreach name $names {
-      foreach {from to} {R L L SL} {
-        if {$to eq "SL" && $slvt_cells >= $slvt_share * $logic_cells} {
+  }
+  return $count
+}
+
+# Swap cells on failing paths
+# kind is setup or hold; moves lists the threshold steps tried in order.
+# The list of swaps made so far comes in and goes out.
+proc eco_repair {kind swaps} {
+  if {$kind eq "setup"} {
+    set min_max max
+    set property slack_max
+    set moves {R L L SL}
+  } else {
+    set min_max min
+    set property slack_min
+    set moves {SL L L R}
+  }
+  set swapped [dict create]
+  foreach swap $swaps {
+    dict set swapped [lindex $swap 0] 1
+  }
+  set slvt_cells [eco_count SL]
+  set logic_cells [expr {[eco_count L] + [eco_count R] + $slvt_cells}]
+  for {set pass 1} {$pass <= $::env(ECO_PASSES)} {incr pass} {
+    set made 0
+    foreach failing [eco_failing $min_max] {
+      lassign $failing endpoint_name names
+      set endpoint [eco_endpoint $endpoint_name]
+      foreach name $names {
+        if {[dict exists $swapped $name]} {
           continue
         }
-        set slack [get_property $endpoint slack_max]
-        set hold [eco_cell_hold $name]
-        if {![eco_swap $name $from $to]} {
-          continue
-        }
-        if {[get_property $endpoint slack_max] > $slack && [eco_cell_hold $name] >= min($hold, 0.0)} {
-          incr made
-          if {$to eq "SL"} {
-            incr slvt_cells
+        set master [get_property [get_cells $name] ref_name]
+        foreach {from to} $moves {
+          if {$to eq "SL" && $slvt_cells >= $::env(ECO_SLVT_SHARE) * $logic_cells} {
+            continue
           }
-          break
+          set target [eco_target $master $from $to]
+          if {$target eq ""} {
+            continue
+          }
+          set slack [get_property $endpoint $property]
+          eco_replace $name $target
+          if {[get_property $endpoint $property] > $slack} {
+            lappend swaps [list $name $master $target $kind]
+            dict set swapped $name 1
+            incr made
+            if {$to eq "SL"} {
+              incr slvt_cells
+            }
+            break
+          }
+          eco_replace $name $master
         }
-        eco_undo $name $from $to
+      }
+    }
+    eco_report "$kind pass $pass, $made swaps, as timed in this session"
+    if {$made == 0} {
+      break
+    }
+  }
+  return $swaps
+}
+
+# Undo the swaps of one kind that take the slack through their cell below
+# the guard and lower than the router's database had it
+proc eco_undo_below {swaps kind property guard before} {
+  set kept {}
+  set undone 0
+  foreach swap $swaps {
+    lassign $swap name from to swap_kind
+    if {$swap_kind eq $kind} {
+      set slack [eco_cell_slack $name $property]
+      if {$slack < $guard && $slack < [dict get $before $name]} {
+        eco_replace $name $from
+        incr undone
+        continue
+      }
+    }
+    lappend kept $swap
+  }
+  puts "route_eco: $undone $kind swaps undone below the guard"
+  return $kept
+}
+
+proc eco_cell_slacks {swaps property} {
+  set slacks [dict create]
+  foreach swap $swaps {
+    dict set slacks [lindex $swap 0] [eco_cell_slack [lindex $swap 0] $property]
+  }
+  return $slacks
+}
+
+proc eco_replace_all {swaps} {
+  foreach swap $swaps {
+    eco_replace [lindex $swap 0] [lindex $swap 2]
+  }
+}
+
+# The check: apply the last list, write the database before extraction,
+# then time it
+if {$step eq "check_slow"} {
+  set swaps [eco_read_swaps 5_4_route_eco.swaps]
+  eco_load 5_3_fillcell.odb $swaps
+  eco_report "[llength $swaps] swaps"
+  eco_write_figures 5_4_route_eco.slow.after
+  exit
+}
+if {$step eq "check_fast"} {
+  set swaps [eco_read_swaps 5_4_route_eco.swaps]
+  eco_load 5_4_route_eco.odb
+  eco_report "[llength $swaps] swaps"
+  eco_write_figures 5_4_route_eco.fast.after
+  set tolerance 0.5e-12
+  set no_worse 1
+  set better 0
+  foreach corner_name {slow fast} {
+    set before [eco_read_figures 5_4_route_eco.$corner_name.before]
+    set after [eco_read_figures 5_4_route_eco.$corner_name.after]
+    foreach label {"worst setup" "setup TNS" "worst hold" "hold TNS"} was $before is $after {
+      puts [format "route_eco: %s corner, %-11s %9.1f ps before, %9.1f ps after" $corner_name $label \
+        [expr {$was * 1e12}] [expr {$is * 1e12}]]
+      # A worst slack may fall as far as zero; a TNS may not fall
+      set floor [expr {[string match "worst*" $label] ? min($was, 0.0) : $was}]
+      if {$is < $floor - $tolerance} {
+        set no_worse 0
+      }
+      if {$is > $was + $tolerance && $was < 0.0} {
+        set better 1
       }
     }
   }
-  incr setup_swaps $made
-  eco_report "setup pass $pass, $made swaps"
-  if {$made == 0} {
-    break
+  if {[llength $swaps] > 0 && $no_worse && $better} {
+    file copy -force $results/5_4_route_eco.odb $results/5_route.odb
+    puts "route_eco: the swaps are kept, 5_route.odb rewritten"
+  } else {
+    file copy -force $results/5_3_fillcell.odb $results/5_route.odb
+    puts "route_eco: the swaps are not kept, 5_route.odb is the router's database"
   }
+  set marker [open $results/5_4_route_eco.done w]
+  puts $marker [list [llength $swaps] $no_worse $better]
+  close $marker
+  exit
 }
 
-# Repair hold with slower cells
-set hold_swaps 0
-for {set pass 1} {$pass <= $passes} {incr pass} {
-  set made 0
-  foreach failing [eco_failing min] {
-    lassign $failing endpoint_name names
-    set endpoint [get_pins -quiet $endpoint_name]
-    if {$endpoint eq ""} {
-      set endpoint [get_ports $endpoint_name]
-    }
-    foreach name $names {
-      foreach {from to} {SL L L R} {
-        set slack [get_property $endpoint slack_min]
-        if {![eco_swap $name $from $to]} {
-          continue
-        }
-        if {[get_property $endpoint slack_min] > $slack && [eco_cell_setup $name] >= $guard_ps} {
-          incr made
-          if {$from eq "SL"} {
-            incr slvt_cells -1
-          }
-          break
-        }
-        eco_undo $name $from $to
-      }
-    }
+# The repair steps time the router's database first
+eco_load 5_3_fillcell.odb
+eco_report "router's database"
+switch $step {
+  setup {
+    eco_write_figures 5_4_route_eco.slow.before
+    set swaps [eco_repair setup {}]
+    eco_write_swaps 5_4_route_eco.setup.swaps $swaps
   }
-  incr hold_swaps $made
-  eco_report "hold pass $pass, $made swaps"
-  if {$made == 0} {
-    break
+  hold {
+    eco_write_figures 5_4_route_eco.fast.before
+    set swaps [eco_read_swaps 5_4_route_eco.setup.swaps]
+    set before [eco_cell_slacks $swaps slack_min]
+    eco_replace_all $swaps
+    set swaps [eco_undo_below $swaps setup slack_min $guard_hold $before]
+    eco_report "[llength $swaps] setup swaps, as timed in this session"
+    set swaps [eco_repair hold $swaps]
+    eco_write_swaps 5_4_route_eco.hold.swaps $swaps
+  }
+  guard {
+    set swaps [eco_read_swaps 5_4_route_eco.hold.swaps]
+    set before [eco_cell_slacks $swaps slack_max]
+    eco_replace_all $swaps
+    set swaps [eco_undo_below $swaps hold slack_max $guard_setup $before]
+    eco_report "[llength $swaps] swaps, as timed in this session"
+    eco_write_swaps 5_4_route_eco.swaps $swaps
   }
 }
-
-# Save the swaps for a fresh session
-# Extraction drops the router's patches from the database, so this session
-# never writes it. flow/scripts/route_eco_check.tcl applies the swaps to the
-# router's own database, writes it before it extracts, times it afresh and
-# keeps it only if it is better. Timing in this session after many swaps is
-# not trusted either: in trials its worst setup slack read -2,468 ps where a
-# fresh session of the same cells read +11.5 ps.
-eco_report "after $setup_swaps setup and $hold_swaps hold swaps, as timed in this session"
-set swaps [open $::env(RESULTS_DIR)/5_4_route_eco.swaps w]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[dict exists $::eco_original [$inst getName]] && [dict get $::eco_original [$inst getName]] ne $master} {
-    puts $swaps [list [$inst getName] $master]
-  }
-}
-close $swaps
