@@ -74,3 +74,81 @@ it extracts. On the copy of bank-route-4 it applied 82 swaps and gave the
 same figures as above. Its routing on that copy was not checked by
 sign-off: the run was stopped with the others. It has not yet run in a
 whole pass.
+
+One corner a session, on the extracted wires
+--------------------------------------------
+
+bank-signoff-5 read setup 13 ps worse than the stage's own session had
+timed its 36 hold swaps, so the stage made no swap from then on. Its
+sessions were then compared with sign-off's on bank-route-5's routed
+database, path by path:
+
+* The stage's session read the write command path
+  (``wr_valid_q`` to ``u_table[12].u_ram/addr_in[0]``) at +228.8 ps; a
+  session with sign-off's libraries, extraction and constraints read it at
+  +61.6 ps. The stage's nets had their pin loads alone (``place8188/Y``
+  at 2.5 fF against 19.1 fF, the clock input at 4.5 fF against 23.1 fF):
+  the timer takes extracted parasitics only from a SPEF file, and the
+  stage extracted and timed straight away. Every verdict of the earlier
+  stage, including the -2,468 ps of the second trial above, was read
+  without the routed wires.
+* With the extraction written to SPEF and read back, the stage's session
+  gave every delay of that path as sign-off's did, and its worst setup
+  slack at the slow corner was sign-off's -79.4 ps
+  (``wr_row_q[5]`` to ``u_table[2].u_ram``).
+* The database's own SDC pins each port's budget to one register's clock
+  pin. Reading the flow's constraints over it stopped the session in
+  ``enqueueRefPinInputDelays`` (segmentation fault), so the stage now loads
+  the database with no constraints, extracts, and reads the flow's own
+  constraints with the tree built; the port budgets then stand on the
+  layout's mean arrival, as in sign-off. Its fast corner then read hold at
+  -13.0 ps, sign-off's bank-signoff-6 figure.
+* The SPEF writer escapes the brackets in the scan stitch's net names
+  (``scan_out_buffer\[0\]``), which the reader then does not find: four
+  nets were left with pin loads only. The stage unescapes them before it
+  reads the file, and stops if any driven net is left without parasitics
+  (only the tree's 35 dummy loads, which drive no net, may be). Without the
+  unescape, the session stopped with "8 drivers partly without parasitics".
+
+The stage (``flow/scripts/route_eco.tcl``) now runs five sessions of one
+corner each: setup swaps at the slow corner (RVT to LVT); at the fast
+corner, the setup swaps that take the hold slack through their cell below
+10 ps and lower than it was are undone, then hold swaps; at the slow
+corner, the hold swaps that take the setup slack through their cell below
+10 ps and lower than it was are undone; then the check, one session a
+corner, keeps the swaps only if worst slack and TNS of setup and hold are
+no worse at both corners and one of them is better. The typical corner is
+not timed by the stage.
+
+On a copy of bank-route-5 (commit f008cae; bank-route-5e in the runs
+table), the check read:
+
+.. code-block:: text
+
+   route_eco: slow corner, worst setup     -79.4 ps before,     -58.5 ps after
+   route_eco: slow corner, setup TNS     -8960.8 ps before,   -4805.6 ps after
+   route_eco: slow corner, worst hold       11.2 ps before,      11.2 ps after
+   route_eco: fast corner, worst setup      58.7 ps before,      58.6 ps after
+   route_eco: fast corner, worst hold      -13.0 ps before,     -13.0 ps after
+   route_eco: fast corner, hold TNS        -26.6 ps before,     -22.5 ps after
+   route_eco: the swaps are kept, 5_route.odb rewritten
+
+It kept 483 swaps: 481 for setup (128 BUFx5, 74 BUFx6f, 53 BUFx2, 44
+BUFx3, 42 AOI21x1, 41 INVx6 and others, RVT to LVT) and 2 for hold; 2
+setup swaps were undone by the fast corner's guard. A second pass found no
+RVT cell left on a failing setup path. SLVT cells, which the specification
+allows on up to 28% of the cells, are not in the flow's libraries, so the
+stage cannot use them. The version with the unescape and the annotation
+check (the main line after commit f008cae) made the same 483 swaps on the
+same copy and wrote a byte-identical database.
+
+The check on a bad input (``make bank-route-eco-bad``): on a copy of the
+router's database, tests/cases/route_eco_bad.tcl moves the LVT logic cells
+of the 50 worst failing setup paths to RVT (26 swaps), and the check must
+keep the router's database:
+
+.. code-block:: text
+
+   route_eco_bad: 26 swaps to a slower threshold on 50 failing setup paths
+   route_eco: the swaps are not kept, 5_route.odb is the router's database
+   bank-route-eco-bad: the check kept the router's database

@@ -125,6 +125,36 @@ $(eval $(call flow_stage,$(BANK_STAMPS),route_eco,\
   test -f $(BANK_RESULTS)/5_4_route_eco.done,route,\
   flow/scripts/route_eco.tcl $(BANK_SDC),echo $(BANK_ECO_VARS)))
 
+# The ECO's check on a bad input
+# On a copy of the router's database, the setup and hold steps run with no
+# passes, for the starting figures; tests/cases/route_eco_bad.tcl then
+# writes a swap list that moves the worst setup path's LVT cells to RVT,
+# and the check must keep the router's database. The run target pipes the
+# session through tee, so the logs and the databases decide.
+BANK_ECO_BAD := build/pcl_bank_eco_bad
+BANK_ECO_BAD_RESULTS := $(BANK_ECO_BAD)/results/asap7/pcl_bank/base
+bank_eco_bad_session = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(BANK_CONFIG) \
+  WORK_HOME=$(BANK_ECO_BAD) NUM_CORES=$(NUM_CORES) 'DONT_USE_CELLS=$(BANK_DONT_USE)' run \
+  RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=5_4_route_eco_$(2) CORNERS=$(3) ECO_STEP=$(2) \
+  $(BANK_ECO_VARS) ECO_PASSES=0 >> $(BANK_ECO_BAD)/run.log 2>&1
+
+.PHONY: bank-route-eco-bad
+bank-route-eco-bad: $(BANK_STAMPS)/route.done
+	rm -rf $(BANK_ECO_BAD) && mkdir -p $(BANK_ECO_BAD_RESULTS)
+	cp $(BANK_RESULTS)/5_3_fillcell.odb $(BANK_RESULTS)/5_route.sdc $(BANK_ECO_BAD_RESULTS)/
+	$(call bank_eco_bad_session,flow/scripts/route_eco.tcl,setup,slow)
+	$(call bank_eco_bad_session,flow/scripts/route_eco.tcl,hold,fast)
+	$(call bank_eco_bad_session,tests/cases/route_eco_bad.tcl,bad,slow)
+	$(call bank_eco_bad_session,flow/scripts/route_eco.tcl,check_slow,slow)
+	$(call bank_eco_bad_session,flow/scripts/route_eco.tcl,check_fast,fast)
+	@grep "route_eco_bad: .* swaps to a slower threshold" $(BANK_ECO_BAD)/run.log \
+	  || { echo "bank-route-eco-bad: no bad swap list was written"; exit 1; }
+	@grep "route_eco: the swaps are not kept" $(BANK_ECO_BAD)/run.log \
+	  || { echo "bank-route-eco-bad: the check kept the bad swaps, but it must not"; exit 1; }
+	@cmp -s $(BANK_ECO_BAD_RESULTS)/5_route.odb $(BANK_ECO_BAD_RESULTS)/5_3_fillcell.odb \
+	  || { echo "bank-route-eco-bad: 5_route.odb is not the router's database"; exit 1; }
+	@echo "bank-route-eco-bad: the check kept the router's database"
+
 # Final database, report and GDS
 $(eval $(call flow_stage,$(BANK_STAMPS),final,\
   $$(BANK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,route_eco,\

@@ -154,8 +154,29 @@ proc eco_extract {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/5_4_route_eco.$::env(CORNERS).$::env(ECO_STEP).spef
   write_spef $spef
+  # The writer escapes the brackets in the scan stitch's names
+  # (scan_out_buffer\[0\]), which the reader then does not find; the
+  # final stage renames them (flow/scripts/final_names.tcl).
+  exec sed -i {s/\\\[/[/g;s/\\\]/]/g} $spef
   read_spef $spef
   file delete $spef
+  # Every driver of a net takes parasitics; only unconnected outputs, such
+  # as the tree's dummy loads, may stay without
+  sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  set unannotated 0
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> count] && $count > 0} {
+      error "route_eco: $count drivers partly without parasitics"
+    }
+    if {[regexp {^ (\S+)$} $line -> name]} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      if {$net ne "" && $net ne "NULL"} {
+        error "route_eco: $name drives a net without parasitics"
+      }
+      incr unannotated
+    }
+  }
+  puts "route_eco: parasitics on every driven net; $unannotated unconnected outputs without"
 }
 
 # Load a database with no constraints, extract it, then read the flow's
