@@ -190,9 +190,9 @@ if {$step eq "level"} {
 
   # Read the kit at the slow corner
   # Its Liberty files warn of their own arcs (STA-1212), so the kit's
-  # messages are not judged.
+  # messages are not judged. SLVT cells come from the post-route ECO.
   foreach {family release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-    foreach flavour {LVT RVT} {
+    foreach flavour {LVT RVT SLVT} {
       read_liberty $platform/lib/NLDM/asap7sc7p5t_${family}_${flavour}_SS_nldm_$release
     }
   }
@@ -201,6 +201,7 @@ if {$step eq "level"} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
   read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
   read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
   read_lef $platform/lef/fakeram7_64x256.lef
   read_lef $platform/lef/fakeram7_256x32.lef
 

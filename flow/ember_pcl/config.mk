@@ -135,7 +135,9 @@ export SKIP_REPORT_METRICS   = 1
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # Final
-# The banks' layout is merged in. The sensor and the SRAMs have none.
-export ADDITIONAL_GDS  = $(BANK_GDS)
+# The banks' layout is merged in. The sensor and the SRAMs have none. SLVT
+# cells come in at the post-route ECO alone (flow/scripts/route_eco.tcl), so
+# their layout joins the platform's LVT and RVT layouts here.
+export ADDITIONAL_GDS  = $(BANK_GDS) $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export GDS_ALLOW_EMPTY = (fakeram7_.*|pcl_sensor)
 export PRE_FINAL_REPORT_TCL = flow/scripts/top_final_rc.tcl

@@ -217,8 +217,9 @@ $(eval $(call flow_stage,$(TOP_STAMPS),route,\
 # better. The two-corner version's verdicts disagreed with sign-off (on the
 # bank, setup 13 ps worse after swaps that its session timed as no worse).
 # The sessions time the banks with the routed bank's views, as sign-off
-# does, where the earlier stages take the views from the bank's tree.
-TOP_ECO_VARS := ECO_SDC=constraints/ember_pcl_flow.sdc ECO_PASSES=2 ECO_SETUP_GUARD=10 ECO_HOLD_GUARD=10 ECO_SLVT_SHARE=0.05
+# does, where the earlier stages take the views from the bank's tree. Setup
+# swaps may go on to SLVT, whose layout the final stage merges.
+TOP_ECO_VARS := ECO_SDC=constraints/ember_pcl_flow.sdc ECO_SLVT=1 ECO_PASSES=2 ECO_SETUP_GUARD=10 ECO_HOLD_GUARD=10 ECO_SLVT_SHARE=0.05
 TOP_ECO_FILES := $(addprefix $(TOP_RESULTS)/5_4_route_eco,.done .odb .setup.swaps .hold.swaps .swaps \
                    .slow.before .fast.before .slow.after .fast.after)
 top_eco_session = $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/route_eco.tcl \

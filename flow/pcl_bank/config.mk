@@ -115,4 +115,7 @@ export DETAILED_ROUTE_END_ITERATION = 15
 # The fakeram views have no layout. The final hook renames the scan
 # stitch's bracketed objects.
 export GDS_ALLOW_EMPTY      = fakeram7_.*
+# SLVT cells come in at the post-route ECO alone (flow/scripts/route_eco.tcl),
+# so their layout joins the platform's LVT and RVT layouts here.
+export ADDITIONAL_GDS       = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_names.tcl

@@ -38,7 +38,7 @@ BANK_CTS_VARS       := PRE_CTS_TCL POST_CTS_TCL SKIP_CTS_REPAIR_TIMING BANK_FLOW
 BANK_GRT_VARS       := PRE_GLOBAL_ROUTE_TCL GLOBAL_ROUTE_ARGS SKIP_INCREMENTAL_REPAIR MIN_CLK_ROUTING_LAYER \
                        SKIP_REPORT_METRICS
 BANK_ROUTE_VARS     := DETAILED_ROUTE_END_ITERATION
-BANK_FINAL_VARS     := GDS_ALLOW_EMPTY PRE_FINAL_REPORT_TCL
+BANK_FINAL_VARS     := GDS_ALLOW_EMPTY ADDITIONAL_GDS PRE_FINAL_REPORT_TCL
 BANK_LATER_VARS     := $(BANK_FLOORPLAN_VARS) $(BANK_MACRO_VARS) $(BANK_TAPCELL_VARS) \
                        $(BANK_PDN_VARS) $(BANK_SKIP_IO_VARS) $(BANK_IO_VARS) $(BANK_GP_VARS) \
                        $(BANK_DETAIL_VARS) $(BANK_CTS_VARS) $(BANK_GRT_VARS) $(BANK_ROUTE_VARS) \
@@ -106,11 +106,12 @@ $(eval $(call flow_stage,$(BANK_STAMPS),route,\
 # (flow/scripts/route_eco.tcl): setup at the slow corner, hold at the fast
 # corner, the hold swaps' setup guard at the slow corner, then the check at
 # each corner. The swaps are kept only if both corners time the result
-# better. The two-corner version kept 36 hold swaps that its own session
+# better. Setup swaps may go on to SLVT, whose layout the final stage
+# merges (ADDITIONAL_GDS). The two-corner version kept 36 hold swaps that its own session
 # timed as no worse (setup +2.7 ps before and after), and sign-off then
 # read setup at SS 13 ps worse (-79.4 to -92.7 ps, bank-signoff-4 to
 # bank-signoff-5).
-BANK_ECO_VARS := ECO_SDC=constraints/pcl_bank_flow.sdc ECO_PASSES=2 ECO_SETUP_GUARD=10 ECO_HOLD_GUARD=10 ECO_SLVT_SHARE=0.05
+BANK_ECO_VARS := ECO_SDC=constraints/pcl_bank_flow.sdc ECO_SLVT=1 ECO_PASSES=2 ECO_SETUP_GUARD=10 ECO_HOLD_GUARD=10 ECO_SLVT_SHARE=0.05
 BANK_ECO_FILES := $(addprefix $(BANK_RESULTS)/5_4_route_eco,.done .odb .setup.swaps .hold.swaps .swaps \
                     .slow.before .fast.before .slow.after .fast.after)
 bank_eco_session = $$(BANK_ORFS) run RUN_SCRIPT=flow/scripts/route_eco.tcl \
@@ -169,15 +170,34 @@ $(eval $(call flow_stage,$(BANK_STAMPS),final,\
 BANK_VIEWS_DIR  := $(BANK_WORK)/views
 BANK_INPUT_SLEW := 150
 
+# The ECO's SLVT cells need their Liberty in the views. The views script
+# names a corner in lower case (VIEW_EXTRA_LIBS), so each corner's SLVT
+# files are linked under that name.
+BANK_SLVT_DIR  := $(BANK_WORK)/slvt_libs
+BANK_SLVT_LIBS := AO:211120.lib.gz INVBUF:220122.lib.gz OA:211120.lib.gz SIMPLE:211120.lib.gz
+BANK_SLVT_LINKS = mkdir -p $(BANK_SLVT_DIR) && \
+  for corner in ss tt ff; do \
+    tag=$$(echo $$corner | tr a-z A-Z); \
+    for part in $(BANK_SLVT_LIBS); do \
+      family=$${part%%:*}; release=$${part\#*:}; \
+      target=$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$${family}_SLVT_$${tag}_nldm_$$release; \
+      test -f $$target || { echo "views: $$target not found"; exit 1; }; \
+      ln -sfn $$target $(BANK_SLVT_DIR)/asap7sc7p5t_$${family}_SLVT_$$corner.lib.gz; \
+    done; \
+  done
+BANK_VIEW_EXTRA_LIBS = $(foreach part,$(BANK_SLVT_LIBS),$(BANK_SLVT_DIR)/asap7sc7p5t_$(firstword $(subst :, ,$(part)))_SLVT_CORNER.lib.gz)
+
 $(eval $(call flow_stage,$(BANK_STAMPS),views,\
+  $$(BANK_SLVT_LINKS) && \
   for corner in ss tt ff; do \
     VIEW_DESIGN=pcl_bank VIEW_DB=$(BANK_RESULTS)/6_final.odb VIEW_SPEF=$(BANK_RESULTS)/6_final.spef \
     VIEW_SDC=constraints/pcl_bank_func.sdc VIEW_CORNER=$$$$corner VIEW_DIR=$(BANK_VIEWS_DIR) VIEW_PIN_SEGMENT=10.8 \
-    VIEW_INPUT_SLEW=$(BANK_INPUT_SLEW) DONT_USE_CELLS='$(BANK_DONT_USE)' \
+    VIEW_INPUT_SLEW=$(BANK_INPUT_SLEW) DONT_USE_CELLS='$(BANK_DONT_USE)' VIEW_EXTRA_LIBS='$(BANK_VIEW_EXTRA_LIBS)' \
     openroad -no_init -no_splash -exit -threads $(NUM_CORES) flow/scripts/block_views.tcl \
       > $(BANK_VIEWS_DIR).$$$$corner.log 2>&1 || { tail -20 $(BANK_VIEWS_DIR).$$$$corner.log; exit 1; }; \
   done,final,\
-  flow/scripts/block_views.tcl constraints/pcl_bank_func.sdc,echo VIEW_INPUT_SLEW=$(BANK_INPUT_SLEW)))
+  flow/scripts/block_views.tcl constraints/pcl_bank_func.sdc,\
+  echo VIEW_INPUT_SLEW=$(BANK_INPUT_SLEW) SLVT=$(BANK_SLVT_LIBS)))
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-route-eco bank-final bank-views bank-check \
         bank-check-bad bank-picture

@@ -14,8 +14,9 @@
 # chosen by ECO_STEP, run in this order:
 #
 #   setup (slow corner): cells on failing setup paths move to a faster
-#     threshold (RVT to LVT, then LVT to SLVT while SLVT stays within its
-#     share); a swap stays if its endpoint's slack improves.
+#     threshold (RVT to LVT, then, with ECO_SLVT, LVT to SLVT while SLVT
+#     stays within its share); each step stays if its endpoint's slack
+#     improves.
 #   hold (fast corner): the setup swaps are applied, and each one that takes
 #     the hold slack through its cell below ECO_HOLD_GUARD ps, and lower than
 #     it was, is undone. Then cells on failing hold paths move to a slower
@@ -47,7 +48,8 @@
 # The typical corner is not timed here.
 #
 # Environment, beside the flow's: CORNERS (one corner), ECO_STEP, ECO_SDC
-# (the flow's constraints, read with the tree built), ECO_PASSES
+# (the flow's constraints, read with the tree built), ECO_SLVT (1 to let
+# setup swaps go on to SLVT), ECO_PASSES
 # (passes of each kind), ECO_SETUP_GUARD and ECO_HOLD_GUARD (ps),
 # ECO_SLVT_SHARE (largest SLVT share of the logic cells).
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -179,6 +181,28 @@ proc eco_extract {} {
   puts "route_eco: parasitics on every driven net; $unannotated unconnected outputs without"
 }
 
+# SLVT cells
+# The flow's stages use LVT and RVT alone; with ECO_SLVT set, the stage also
+# reads the SLVT cells' abstracts into the database (unless a database
+# written by this stage has them already) and their combinational Liberty
+# at the session's corner, so that setup swaps may go on to SLVT. The
+# sequential cells stay LVT or RVT. ECO_SLVT_SHARE bounds the SLVT cells'
+# share, which the specification caps at 28% of the cells.
+proc eco_read_slvt {} {
+  set platform $::env(PLATFORM_DIR)
+  if {[[ord::get_db] findMaster INVx1_ASAP7_75t_SL] eq "NULL"} {
+    read_lef -library $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+  }
+  set tag [dict get {slow SS fast FF} $::env(CORNERS)]
+  foreach {family release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz} {
+    set file $platform/lib/NLDM/asap7sc7p5t_${family}_SLVT_${tag}_nldm_$release
+    if {![file exists $file]} {
+      error "route_eco: $file not found"
+    }
+    read_liberty -corner $::env(CORNERS) $file
+  }
+}
+
 # Load a database with no constraints, extract it, then read the flow's
 # own constraints with the tree built, as sign-off reads its modes: the
 # port budgets then stand on this layout's mean clock arrival. The
@@ -191,6 +215,9 @@ proc eco_load {odb {swaps {}}} {
   puts $file "# No constraints: flow/scripts/route_eco.tcl reads \$::env(ECO_SDC) after extraction."
   close $file
   load_design $odb [file tail $empty]
+  if {$::env(ECO_SLVT)} {
+    eco_read_slvt
+  }
   if {[llength $swaps] > 0} {
     eco_apply_swaps $swaps
   }
@@ -338,8 +365,10 @@ proc eco_count {vt} {
 }
 
 # Swap cells on failing paths
-# kind is setup or hold; moves lists the threshold steps tried in order.
-# The list of swaps made so far comes in and goes out.
+# kind is setup or hold; moves lists the threshold steps tried in order, and
+# a cell takes each step that improves its endpoint's slack (RVT to LVT to
+# SLVT for setup). A cell swapped by the other kind of repair is left
+# alone. The list of swaps made so far comes in and goes out.
 proc eco_repair {kind swaps} {
   if {$kind eq "setup"} {
     set min_max max
@@ -350,9 +379,12 @@ proc eco_repair {kind swaps} {
     set property slack_min
     set moves {SL L L R}
   }
+  set order {}
   set swapped [dict create]
   foreach swap $swaps {
-    dict set swapped [lindex $swap 0] 1
+    lassign $swap name from to swap_kind
+    lappend order $name
+    dict set swapped $name [list $from $to $swap_kind]
   }
   set slvt_cells [eco_count SL]
   set logic_cells [expr {[eco_count L] + [eco_count R] + $slvt_cells}]
@@ -362,10 +394,14 @@ proc eco_repair {kind swaps} {
       lassign $failing endpoint_name names
       set endpoint [eco_endpoint $endpoint_name]
       foreach name $names {
-        if {[dict exists $swapped $name]} {
-          continue
-        }
         set master [get_property [get_cells $name] ref_name]
+        set original $master
+        if {[dict exists $swapped $name]} {
+          lassign [dict get $swapped $name] original - swap_kind
+          if {$swap_kind ne $kind} {
+            continue
+          }
+        }
         foreach {from to} $moves {
           if {$to eq "SL" && $slvt_cells >= $::env(ECO_SLVT_SHARE) * $logic_cells} {
             continue
@@ -376,16 +412,22 @@ proc eco_repair {kind swaps} {
           }
           set slack [get_property $endpoint $property]
           eco_replace $name $target
-          if {[get_property $endpoint $property] > $slack} {
-            lappend swaps [list $name $master $target $kind]
-            dict set swapped $name 1
-            incr made
-            if {$to eq "SL"} {
-              incr slvt_cells
-            }
+          if {[get_property $endpoint $property] <= $slack} {
+            eco_replace $name $master
             break
           }
-          eco_replace $name $master
+          if {![dict exists $swapped $name]} {
+            lappend order $name
+          }
+          dict set swapped $name [list $original $target $kind]
+          incr made
+          if {$to eq "SL"} {
+            incr slvt_cells
+          }
+          if {$from eq "SL"} {
+            incr slvt_cells -1
+          }
+          set master $target
         }
       }
     }
@@ -393,6 +435,11 @@ proc eco_repair {kind swaps} {
     if {$made == 0} {
       break
     }
+  }
+  set swaps {}
+  foreach name $order {
+    lassign [dict get $swapped $name] from to swap_kind
+    lappend swaps [list $name $from $to $swap_kind]
   }
   return $swaps
 }
