@@ -16,7 +16,8 @@
 #   setup (slow corner): cells on failing setup paths move to a faster
 #     threshold (RVT to LVT, then, with ECO_SLVT, LVT to SLVT while SLVT
 #     stays within its share); each step stays if its endpoint's slack
-#     improves.
+#     improves. Then the drivers of nets with a pin over its slew limit
+#     take the same steps while the net's worst slew improves.
 #   hold (fast corner): the setup swaps are applied, and each one that takes
 #     the hold slack through its cell below ECO_HOLD_GUARD ps, and lower than
 #     it was, is undone. Then cells on failing hold paths move to a slower
@@ -444,6 +445,116 @@ proc eco_repair {kind swaps} {
   return $swaps
 }
 
+# Pins over their slew limit, with their slack in seconds
+proc eco_slew_violators {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -violators -max_count 100000 }
+  set violators {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+      lappend violators [list $pin [expr {$slack * 1e-12}]]
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "route_eco: cannot read the slew line '$line'"
+    }
+  }
+  return $violators
+}
+
+# The worst slew slack on a net's pins, zero when no pin is over
+# (the check's -net option looks at the driver alone)
+proc eco_net_slew_slack {net} {
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects $net] {
+    lappend pins [get_full_name $pin]
+  }
+  set worst 0.0
+  foreach violator [eco_slew_violators] {
+    if {[lindex $violator 0] in $pins} {
+      set worst [expr {min($worst, [lindex $violator 1])}]
+    }
+  }
+  return $worst
+}
+
+# Faster drivers for nets over the slew limit
+# At the slow corner, the driver of each net with a pin over its slew limit
+# takes each threshold step (RVT to LVT to SLVT) that improves the net's
+# worst slew; the swaps count as setup swaps, so that the fast corner's
+# guard looks at their hold.
+proc eco_repair_slew {swaps} {
+  set order {}
+  set swapped [dict create]
+  foreach swap $swaps {
+    lassign $swap name from to swap_kind
+    lappend order $name
+    dict set swapped $name [list $from $to $swap_kind]
+  }
+  set slvt_cells [eco_count SL]
+  set logic_cells [expr {[eco_count L] + [eco_count R] + $slvt_cells}]
+  set nets {}
+  foreach violator [eco_slew_violators] {
+    set net [get_nets -quiet -of_objects [get_pins [lindex $violator 0]]]
+    if {$net eq "" || $net eq "NULL"} {
+      continue
+    }
+    set net_name [get_full_name $net]
+    if {$net_name ni $nets} {
+      lappend nets $net_name
+    }
+  }
+  set made 0
+  set before_pins [llength [eco_slew_violators]]
+  foreach net_name $nets {
+    set net [get_nets $net_name]
+    set driver ""
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == output"] {
+      set driver [get_full_name [get_cells -of_objects $pin]]
+    }
+    if {$driver eq "" || [eco_is_clock_cell $driver]} {
+      continue
+    }
+    set master [get_property [get_cells $driver] ref_name]
+    set original $master
+    if {[dict exists $swapped $driver]} {
+      lassign [dict get $swapped $driver] original - swap_kind
+    }
+    foreach {from to} {R L L SL} {
+      if {$to eq "SL" && $slvt_cells >= $::env(ECO_SLVT_SHARE) * $logic_cells} {
+        continue
+      }
+      set target [eco_target $master $from $to]
+      if {$target eq ""} {
+        continue
+      }
+      set slack [eco_net_slew_slack $net]
+      if {$slack >= 0.0} {
+        break
+      }
+      eco_replace $driver $target
+      if {[eco_net_slew_slack $net] <= $slack} {
+        eco_replace $driver $master
+        break
+      }
+      if {![dict exists $swapped $driver]} {
+        lappend order $driver
+      }
+      dict set swapped $driver [list $original $target setup]
+      incr made
+      if {$to eq "SL"} {
+        incr slvt_cells
+      }
+      set master $target
+    }
+  }
+  puts "route_eco: slew, $made swaps on the drivers of [llength $nets] nets,\
+    pins over the limit $before_pins -> [llength [eco_slew_violators]], as timed in this session"
+  set swaps {}
+  foreach name $order {
+    lassign [dict get $swapped $name] from to swap_kind
+    lappend swaps [list $name $from $to $swap_kind]
+  }
+  return $swaps
+}
+
 # Undo the swaps of one kind that take the slack through their cell below
 # the guard and lower than the router's database had it
 proc eco_undo_below {swaps kind property guard before} {
@@ -532,6 +643,7 @@ switch $step {
   setup {
     eco_write_figures 5_4_route_eco.slow.before
     set swaps [eco_repair setup {}]
+    set swaps [eco_repair_slew $swaps]
     eco_write_swaps 5_4_route_eco.setup.swaps $swaps
   }
   hold {
