@@ -324,9 +324,108 @@ puts [format "top_clock_balance: E9 registers at %.1f ps, %.1f ps after %.1f ps"
 puts [format "top_clock_balance: bank registers at %.1f ps, core registers at %.1f ps, gated groups at %.1f to %.1f ps, AXI registers at %.1f ps" \
   $banks [top_mean $core_pins] $low $high [top_mean $axi_pins]]
 
+# The constraints are written before the test clock taps move, since that
+# step changes the session's case analysis.
+orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
+
+# Test clock taps
+# In shift, test_mode turns both test clock muxes to their A1 input,
+# clk_core. The tree fed that input from one of its leaves
+# (clknet_leaf_11_clk_core, 520 ps at SS on placement wires, on the tree of
+# commit a611db3), so the AXI registers took their shift clock through the
+# mux and the AXI tree at 691 ps on average (the row words at about
+# 790 ps), where the core registers take theirs at 541 ps. The chain hops
+# from core registers into AXI registers then needed hold delay, and so did
+# the AXI input ports, whose shift budget counts from clk_scan's mean
+# arrival (-93.7 ps at SS at the AXI row words in top-signoff-5; -205.8 ps
+# on placement wires after the shift-mode hold stage on that tree, whose
+# removal check at the AXI reset port read -179.1 ps). With the taps moved,
+# a probe on the same tree read the AXI registers at 563.9 ps and the
+# sensor interface's at 543.5 ps in shift, and after the shift-mode hold
+# stage (1,686 buffers, 1,996 before) the AXI ports' worst hold at -26.9 ps
+# and that removal at -24.2 ps. The functional clocks come through the muxes' B inputs
+# and do not see A1. Each mux's A1 input now moves to the net of the core
+# tree, with its driver within 80 um of the mux, that brings the registers
+# behind the mux nearest the core registers' mean in shift, timed here
+# with test_mode at 1.
+set core_mean [top_mean $core_pins]
+set tap_groups [dict create u_axi_clock_mux.u_mux clk_axi u_sense_clock_mux.u_mux clk_sense]
+set tap_pins [dict create]
+dict for {mux clock} $tap_groups {
+  set pins {}
+  foreach pin [sta::all_registers -clock [get_clocks $clock] -clock_pins] {
+    lappend pins [get_full_name $pin]
+  }
+  if {[llength $pins] == 0} {
+    error "top_clock_balance: no register is clocked by $clock"
+  }
+  dict set tap_pins $mux $pins
+}
+set_case_analysis 1 [get_ports test_mode]
+unset_disable_timing -from A1 -to Y [get_cells [dict keys $tap_groups]]
+estimate_parasitics -placement
+proc top_shift_mean {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e6 && $arrival > -1e6} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    error "top_clock_balance: no register behind a test clock mux has a shift clock arrival"
+  }
+  return [expr {$total / $count}]
+}
+set units [$block getDbUnitsPerMicron]
+dict for {mux clock} $tap_groups {
+  set pins [dict get $tap_pins $mux]
+  set tap [[$block findInst $mux] findITerm A1]
+  lassign [$tap getAvgXY] found mux_x mux_y
+  set original [$tap getNet]
+  set before [top_shift_mean $pins]
+  set candidates [list $original]
+  foreach net [$block getNets] {
+    if {$net eq $original
+        || ![regexp {^(clknet_.*_clk_core|spine_clock_delay_[0-9]+_net|axi_divider_clock_[0-9]+)$} [$net getName]]} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        if {abs($x - $mux_x) + abs($y - $mux_y) <= 80 * $units} {
+          lappend candidates $net
+        }
+      }
+    }
+  }
+  set best $original
+  set best_error [expr {abs($before - $core_mean)}]
+  foreach net $candidates {
+    $tap disconnect
+    $tap connect $net
+    estimate_parasitics -placement
+    set error [expr {abs([top_shift_mean $pins] - $core_mean)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+  }
+  $tap disconnect
+  $tap connect $best
+  estimate_parasitics -placement
+  puts [format "top_clock_balance: %s A1 from %s to %s (%d nets within 80 um), %d registers in shift at %.1f ps before, %.1f ps after, core registers at %.1f ps" \
+    $mux [$original getName] [$best getName] [expr {[llength $candidates] - 1}] [llength $pins] \
+    $before [top_shift_mean $pins] $core_mean]
+}
+set_case_analysis 0 [get_ports test_mode]
+set_disable_timing -from A1 -to Y [get_cells [dict keys $tap_groups]]
+estimate_parasitics -placement
+
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
 orfs_write_db $::env(RESULTS_DIR)/4_2_clock_balance.odb
-orfs_write_sdc $::env(RESULTS_DIR)/4_cts.sdc
 
 # The flow's run target pipes the session through tee, so the stage looks
 # for this file as well as the exit status.
