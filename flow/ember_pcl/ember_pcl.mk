@@ -238,10 +238,15 @@ $(eval $(call flow_stage,$(TOP_STAMPS),route_eco,\
 $(TOP_STAMPS)/route_eco.hash: | $(BANK_STAMPS)/views.done
 
 # Final database, report and GDS
-# The banks' layout is merged in, so the routed bank comes first.
+# The banks' layout is merged in, so the routed bank comes first. The merge
+# runs on its own with the SLVT LEF added to the configuration's list, as
+# in the bank's final stage.
+TOP_MERGE_LEFS := $(TOP_BANK_VIEWS)/pcl_bank.lef views/pcl_sensor.lef $(SLVT_LEF)
 $(TOP_STAMPS)/final.hash: | $(BANK_STAMPS)/final.done
 $(eval $(call flow_stage,$(TOP_STAMPS),final,\
-  $$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,route_eco,\
+  $$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+  rm -f $(TOP_WORK)/objects/asap7/ember_pcl/base/klayout.lyt && \
+  $$(TOP_ORFS) do-gds 'ADDITIONAL_LEFS=$(TOP_MERGE_LEFS)',route_eco,\
   $(TOP_BANK_GDS) flow/scripts/top_final_rc.tcl flow/scripts/final_names.tcl,$$(TOP_FINAL_SETTINGS)))
 
 # Sensor views

@@ -157,8 +157,19 @@ bank-route-eco-bad: $(BANK_STAMPS)/route.done
 	@echo "bank-route-eco-bad: the check kept the router's database"
 
 # Final database, report and GDS
+# The layout merge places each cell from the LEF files of its technology
+# file. The flow's list lacks the SLVT cells that the post-route ECO puts
+# in: the merge made empty stand-ins for them, and sign-off found 772 cells
+# away from their places in the GDS (bank-signoff-8). The merge therefore
+# runs on its own, with the SLVT LEF added to the SRAMs' (the list of the
+# bank's configuration) and the technology file written again.
+SLVT_LEF        := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+BANK_MERGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
+                   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef $(SLVT_LEF)
 $(eval $(call flow_stage,$(BANK_STAMPS),final,\
-  $$(BANK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds,route_eco,\
+  $$(BANK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
+  rm -f $(BANK_WORK)/objects/asap7/pcl_bank/base/klayout.lyt && \
+  $$(BANK_ORFS) do-gds 'ADDITIONAL_LEFS=$(BANK_MERGE_LEFS)',route_eco,\
   flow/scripts/final_names.tcl,\
   $$(BANK_FINAL_SETTINGS)))
 
