@@ -239,9 +239,9 @@ $(TOP_STAMPS)/route_eco.hash: | $(BANK_STAMPS)/views.done
 
 # Final database, report and GDS
 # The banks' layout is merged in, so the routed bank comes first. The merge
-# runs on its own with the SLVT LEF added to the configuration's list, as
-# in the bank's final stage.
-TOP_MERGE_LEFS := $(TOP_BANK_VIEWS)/pcl_bank.lef views/pcl_sensor.lef $(SLVT_LEF)
+# runs on its own with the configuration's list, the RVT LEF and the SLVT
+# LEF, as in the bank's final stage.
+TOP_MERGE_LEFS := $(TOP_BANK_VIEWS)/pcl_bank.lef views/pcl_sensor.lef $(VT_LEFS)
 $(TOP_STAMPS)/final.hash: | $(BANK_STAMPS)/final.done
 $(eval $(call flow_stage,$(TOP_STAMPS),final,\
   $$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \

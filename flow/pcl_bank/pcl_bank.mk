@@ -161,11 +161,16 @@ bank-route-eco-bad: $(BANK_STAMPS)/route.done
 # file. The flow's list lacks the SLVT cells that the post-route ECO puts
 # in: the merge made empty stand-ins for them, and sign-off found 772 cells
 # away from their places in the GDS (bank-signoff-8). The merge therefore
-# runs on its own, with the SLVT LEF added to the SRAMs' (the list of the
-# bank's configuration) and the technology file written again.
-SLVT_LEF        := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+# runs on its own, with the technology file written again from a list
+# given here in whole: the SRAMs' LEF (the list of the bank's
+# configuration), the RVT LEF (which the platform adds to that list for its
+# second threshold, and which a list given on the command line replaces;
+# without it every RVT cell stood on a stand-in and sign-off found 39,418
+# cells away from their places, bank-signoff-9) and the SLVT LEF.
+VT_LEFS         := $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+                   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 BANK_MERGE_LEFS := $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef \
-                   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef $(SLVT_LEF)
+                   $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef $(VT_LEFS)
 $(eval $(call flow_stage,$(BANK_STAMPS),final,\
   $$(BANK_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report && \
   rm -f $(BANK_WORK)/objects/asap7/pcl_bank/base/klayout.lyt && \
