@@ -543,12 +543,19 @@ tree's root and its port buffer at about the AXI registers' own arrival.
 and the AXI port delays count from it at the pin. ``clk_sense`` has its own
 small tree from the north end to the sensor interface. In ``scan_shift``,
 ``test_mode`` selects ``clk_core`` for the AXI and sensor domains, so every
-register shifts on ``clk_scan``. There the AXI registers' clock runs through
-the test mux and the AXI tree, about 320 ps after the core leaves at SS, so
-every chain hop from a core register into an AXI register needs hold delay
-that the functional clocks never ask for. A stage after the clock balance
-repairs hold at the scan inputs with the shift mode's own constraints; the
-other data pins keep the functional repair after global routing.
+register shifts on ``clk_scan``. Each test mux's ``clk_core`` input (A1)
+taps the core tree where the registers behind the mux land nearest the
+core registers' mean in shift: the clock balance after the tree chooses
+the tap among the core tree's nets within 80 um of the mux, timed with
+``test_mode`` at 1. The tree stage had fed both inputs from one of its
+leaves, which put the AXI registers' shift clock about 150 ps after the
+core registers' at SS (691 ps against 541 ps on placement wires) and every
+chain hop into them, and every AXI input port, short of hold in shift; the
+moved taps bring the AXI registers to 564 ps and the sensor interface's to
+544 ps (see the top's sixth pass in the runs). A stage after the clock
+balance repairs hold at the scan inputs with the shift mode's own
+constraints; the other data pins keep the functional repair after global
+routing.
 
 The timing repair after global routing runs one corner a session: setup
 at the slow corner, then hold at the fast corner and at the slow corner.
@@ -657,8 +664,11 @@ Threshold voltages
 ------------------
 
 Synthesis maps to the LVT and RVT libraries, LVT first, so flops and clock
-buffers are LVT. SLVT is not used in synthesis. If timing repair needs it,
-SLVT is limited to 28% of the cells of each level.
+buffers are LVT. SLVT is not used in synthesis or in the repairs before
+routing. The post-route ECO alone puts it in, on failing setup paths and
+on the drivers of nets over the slew limit, within 5% of the logic cells
+of each level; the specification allows 28%. The final stage merges the
+SLVT cells' layout, and the views and sign-off read their Liberty.
 
 Scan
 ----

@@ -858,6 +858,72 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`top_pass5`
+   * - bank-route-5e
+     - ``pcl_bank``
+     - f008cae
+     - post-route ECO, RVT to LVT, one corner a session on the extracted wires, on a copy of bank-route-5
+     - -58.5 (stage's check)
+     - -4,806
+     - -13.0 (FF)
+     - \-
+     - 18 (router)
+     - \-
+     - :doc:`route_eco`
+   * - bank-signoff-7
+     - ``pcl_bank``
+     - 51c4b1f
+     - sign-off, whole, on bank-route-5e
+     - -58.5
+     - -4,806
+     - -13.0 (FF)
+     - \-
+     - 18 (router), deck clean
+     - 2,255
+     - :doc:`bank_pass8`
+   * - bank-route-9
+     - ``pcl_bank``
+     - a611db3
+     - the whole bank from an empty build folder (10 threads), 18 router markers after 15 iterations, ECO with SLVT and slew swaps
+     - -27.8 (stage's check; router's database -79.4)
+     - -451
+     - -13.0 (FF)
+     - 0
+     - 18 (router)
+     - 2,255
+     - :doc:`bank_pass8`
+   * - bank-signoff-8
+     - ``pcl_bank``
+     - a611db3
+     - sign-off, whole, on bank-route-9: the GDS merge had left the SLVT cells off their places
+     - -27.8
+     - -451
+     - -13.0 (FF)
+     - \-
+     - deck failed (772 cells)
+     - 2,255
+     - :doc:`bank_pass8`
+   * - bank-signoff-9
+     - ``pcl_bank``
+     - 3f03bac
+     - sign-off, whole, on bank-route-9 with a merge that lacked the RVT LEF
+     - -27.8
+     - -451
+     - -13.0 (FF)
+     - \-
+     - deck failed (39,418 cells)
+     - 2,255
+     - :doc:`bank_pass8`
+   * - bank-signoff-10
+     - ``pcl_bank``
+     - 5babedf
+     - sign-off, whole, on bank-route-9
+     - -27.8
+     - -451
+     - -13.0 (FF)
+     - \-
+     - 18 (router), deck clean
+     - 2,255
+     - :doc:`bank_pass8`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

@@ -3,7 +3,8 @@ Post-route ECO
 
 The last timing misses are fixed on the routed database by a stage of its
 own between detailed routing and the final stage
-(``flow/scripts/route_eco.tcl`` and ``flow/scripts/route_eco_check.tcl``).
+(``flow/scripts/route_eco.tcl``; its check was a script of its own until
+the stage went to one corner a session).
 An earlier try inserted buffers and rerouted in a fresh session: its
 incremental global route gave every net new guides, and the detailed router
 then reported 377,144 violations (see the clock balance record). The stage
@@ -152,3 +153,48 @@ keep the router's database:
    route_eco_bad: 26 swaps to a slower threshold on 50 failing setup paths
    route_eco: the swaps are not kept, 5_route.odb is the router's database
    bank-route-eco-bad: the check kept the router's database
+
+SLVT and slew (bank-route-9)
+----------------------------
+
+Setup swaps may now go on to SLVT (``ECO_SLVT=1``): the slow corner's
+session reads the kit's SLVT LEF and its combinational SLVT Liberty for the
+corner, and a cell on a failing setup path steps RVT to LVT, then LVT to
+SLVT, each step kept only if its endpoint's slack improves, while SLVT
+stays within 5% of the logic cells (``ECO_SLVT_SHARE``; the specification
+allows 28%). The final stage merges the SLVT cells' layout, and the bank's
+views and sign-off read their Liberty. Then the driver of each net with a
+pin over its slew limit takes the same steps while the net's worst slew
+improves; these count as setup swaps, so the fast corner's guard looks at
+their hold.
+
+bank-route-9 rebuilt the bank from an empty build folder at commit a611db3
+on 10 threads. Its router's database timed exactly as bank-route-5's
+(-79.4 ps, TNS -8,960.8 ps at SS), with 18 markers after the 15th
+iteration, as before. The stage read:
+
+.. code-block:: text
+
+   route_eco: slow corner, setup pass 1, 1264 swaps, as timed in this session: worst setup -27.8 ps, setup TNS -451.0 ps, worst hold 11.2 ps, hold TNS 0.0 ps
+   route_eco: slow corner, setup pass 2, 0 swaps, as timed in this session: worst setup -27.8 ps, setup TNS -451.0 ps, worst hold 11.2 ps, hold TNS 0.0 ps
+   route_eco: slew, 6 swaps on the drivers of 9 nets, pins over the limit 40 -> 22, as timed in this session
+   route_eco: 7 setup swaps undone below the guard
+   route_eco: slow corner, worst setup     -79.4 ps before,     -27.8 ps after
+   route_eco: slow corner, setup TNS     -8960.8 ps before,    -451.0 ps after
+   route_eco: slow corner, worst hold       11.2 ps before,      11.2 ps after
+   route_eco: fast corner, worst setup      58.7 ps before,      68.5 ps after
+   route_eco: fast corner, worst hold      -13.0 ps before,     -13.0 ps after
+   route_eco: fast corner, hold TNS        -26.6 ps before,     -22.5 ps after
+   route_eco: the swaps are kept, 5_route.odb rewritten
+
+It kept 796 swaps (462 RVT to SLVT, 319 LVT to SLVT, 13 RVT to LVT for
+setup and slew, 2 LVT to RVT for hold); the final netlist has 781 SLVT
+cells. The pass counts each step of a chain, so its 1,264 are more than
+the swaps kept. The worst setup path left, ``rst_n`` to
+``enable_q[255]``, is a port path whose capture register's clock comes
+about 61 ps before the bank's mean; it is a clock matter, not one that a
+swap reaches. The hold miss at FF (``scan_in[1]`` to a scan input) needs
+delay that no swap gives: the two hold swaps took its TNS from -26.6 ps
+to -22.5 ps only. Of the 22 pins left over the slew limit in the
+session, 4 are on nets driven by flops' QN pins, whose drivers the stage
+did not swap (a probe on the same database found them skipped).

@@ -23,8 +23,8 @@ pcl_bank,excepted_endpoints,10304
 pcl_bank,exceptions,4
 pcl_bank,hold_slack_ns,-0.01301
 pcl_bank,period_ns,0.84
-pcl_bank,power_mw,158.269
-pcl_bank,setup_slack_ns,-0.079368
+pcl_bank,power_mw,158.433
+pcl_bank,setup_slack_ns,-0.027758
 pcl_bank,synth_cells,8211
 pcl_bank,timed_endpoints,19006
 pcl_bank,wire_length_um,756356
