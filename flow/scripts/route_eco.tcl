@@ -163,8 +163,10 @@ proc eco_extract {} {
   exec sed -i {s/\\\[/[/g;s/\\\]/]/g} $spef
   read_spef $spef
   file delete $spef
-  # Every driver of a net takes parasitics; only unconnected outputs, such
-  # as the tree's dummy loads, may stay without
+  # Every driver of a net with a load takes parasitics; only outputs with
+  # no load, such as the bank tree's dummy loads and a top tree leaf whose
+  # loads the tree stage moved away (clkbuf_leaf_24_clk_core), may stay
+  # without
   sta::with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
   set unannotated 0
   foreach line [split $annotation "\n"] {
@@ -174,12 +176,16 @@ proc eco_extract {} {
     if {[regexp {^ (\S+)$} $line -> name]} {
       set net [get_nets -quiet -of_objects [get_pins $name]]
       if {$net ne "" && $net ne "NULL"} {
-        error "route_eco: $name drives a net without parasitics"
+        set loads [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        incr loads [llength [get_ports -quiet -of_objects $net]]
+        if {$loads > 0} {
+          error "route_eco: $name drives a net with $loads loads and without parasitics"
+        }
       }
       incr unannotated
     }
   }
-  puts "route_eco: parasitics on every driven net; $unannotated unconnected outputs without"
+  puts "route_eco: parasitics on every driven net with a load; $unannotated outputs without a load have none"
 }
 
 # SLVT cells
