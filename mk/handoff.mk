@@ -59,10 +59,18 @@ $(HANDOFF)/ember_pcl/%.sdc: constraints/%.sdc
 	$(handoff_copy)
 
 # Bank abstract and timing models
-# The abstract is the one the top was built and its drop analysed with, its
-# supply pins cut into segments. It must match the routed bank's own.
-$(HANDOFF)/pcl_bank/pcl_bank.lef: $(TOP_BANK_VIEWS)/pcl_bank.lef $(BANK_VIEWS_DIR)/pcl_bank.lef
-	@cmp -s $^ || { echo "handoff: FAIL the top was built with another bank abstract than $(BANK_VIEWS_DIR)/pcl_bank.lef"; exit 1; }
+# The hand-off takes the routed bank's own abstract, its supply pins cut
+# into segments. The top was built and its drop analysed with the abstract
+# of the bank's tree stage, which must match it apart from the threshold
+# implant layers' obstructions: the post-route ECO puts SLVT cells in after
+# that abstract was written, so only the routed bank's covers SLVTN and
+# SLVTP, and those layers take no part in the top's placement, routing or
+# drop analysis. Every other line must be the same.
+LEF_WITHOUT_IMPLANTS = awk '/^ *LAYER (S?LVT|RVT)[NP] ;/ { skip = 1; next } \
+  /^ *(LAYER|END)/ { skip = 0 } !skip' $(1)
+$(HANDOFF)/pcl_bank/pcl_bank.lef: $(BANK_VIEWS_DIR)/pcl_bank.lef $(TOP_BANK_VIEWS)/pcl_bank.lef
+	@cmp -s <($(call LEF_WITHOUT_IMPLANTS,$<)) <($(call LEF_WITHOUT_IMPLANTS,$(word 2,$^))) \
+	  || { echo "handoff: FAIL the top was built with another bank abstract than $<, beyond its implant layers"; exit 1; }
 	$(handoff_copy)
 
 $(HANDOFF)/pcl_bank/%.lib: $(BANK_VIEWS_DIR)/%.lib
