@@ -1,5 +1,5 @@
 Bank, eighth pass: the post-route ECO on the extracted wires, with SLVT and slew
-===============================================================================
+================================================================================
 
 This pass changed only the post-route ECO stage and the final stage's layout
 merge; the bank's RTL, constraints, floorplan, tree and route are those of
@@ -7,7 +7,7 @@ bank-route-5. Its records are in :doc:`route_eco`; this page gives the
 sign-off runs.
 
 LVT only, on bank-route-5 (bank-route-5e, bank-signoff-7)
---------------------------------------------------------
+---------------------------------------------------------
 
 The stage first ran one corner a session on the extracted wires, with
 RVT to LVT swaps only, on a copy of bank-route-5 at commit f008cae
@@ -44,7 +44,7 @@ check, with hold unchanged at both corners (:doc:`route_eco`). Its final
 netlist holds 781 SLVT cells.
 
 bank-signoff-8: the SLVT cells missing from the GDS
---------------------------------------------------
+---------------------------------------------------
 
 Sign-off of bank-route-9 at commit a611db3 (whole, 5 workers, 17 minutes):
 

@@ -924,6 +924,72 @@ diagnosis and the fix.
      - 18 (router), deck clean
      - 2,255
      - :doc:`bank_pass8`
+   * - top-route-6
+     - ``ember_pcl``
+     - \-
+     - detailed route on top-route-6t's repairs; stopped by the machine in its fifth iteration (6,322, 1,674, 1,180, 72)
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - :doc:`top_pass6`
+   * - top-route-7
+     - ``ember_pcl``
+     - a611db3
+     - from an empty build folder (8 threads) to the second iteration of the detailed route; stopped for top-route-8
+     - -13.8 (estimate, slow corner alone)
+     - \-
+     - -2.9 (FF, estimate)
+     - 0
+     - \-
+     - \-
+     - :doc:`top_pass6`
+   * - top-route-8
+     - ``ember_pcl``
+     - 5a62a6b to the route, 27a74bf after
+     - top-route-7's tree, test clock taps moved in the clock balance, detailed route (12 threads) to no violation in 6 iterations, ECO with SLVT and slew swaps
+     - -27.7 (ECO's check; -53.3 routed)
+     - -28
+     - -26.2 (FF, ECO's check)
+     - 0
+     - 0 (router)
+     - 2,152
+     - :doc:`top_pass6`
+   * - top-signoff-6
+     - ``ember_pcl``
+     - 27a74bf
+     - sign-off, whole, on top-route-8 (levels open: no bank run had judged the bank's new GDS file)
+     - -27.7
+     - -28
+     - -15.9 (SS), -26.2 (FF); shift -8.7 (SS)
+     - 0
+     - 0 (router), deck clean
+     - 2,152
+     - :doc:`top_pass6`
+   * - flat-6
+     - both
+     - 27a74bf
+     - flat timing, extracted (top-signoff-6 with bank-signoff-10), func at SS, TT and FF, shift at SS and FF
+     - -64.9
+     - -680
+     - -15.9 (SS), +3.1 (TT), -6.6 (FF); shift -16.0 (SS), -37.7 (FF)
+     - \-
+     - \-
+     - \-
+     - :doc:`top_pass6`
+   * - targets-6, scan-6, xcheck-6, handoff-6
+     - both
+     - 27a74bf (handoff-6: ed4bbe5)
+     - layout targets, scan shift, four-state reset on the routed netlists, hand-off views read back, all passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`top_pass6`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

@@ -1,19 +1,19 @@
 name,figure,value
 ember_pcl,bench_keys_per_cycle,1
 ember_pcl,bench_latency_cycles,11
-ember_pcl,cell_area_um2,2177.57
+ember_pcl,cell_area_um2,2152.27
 ember_pcl,core_area_um2,289755
 ember_pcl,die_area_um2,292255
 ember_pcl,excepted_endpoints,110
 ember_pcl,exceptions,14
-ember_pcl,hold_slack_ns,-0.093745
+ember_pcl,hold_slack_ns,-0.026192
 ember_pcl,max_delays_ns,0.84
 ember_pcl,period_ns,0.84
-ember_pcl,power_mw,638.777
-ember_pcl,setup_slack_ns,-0.039197
+ember_pcl,power_mw,5.71306
+ember_pcl,setup_slack_ns,-0.027683
 ember_pcl,synth_cells,7196
 ember_pcl,timed_endpoints,9973
-ember_pcl,wire_length_um,493000
+ember_pcl,wire_length_um,493755
 pcl_bank,bench_keys_per_cycle,1
 pcl_bank,bench_latency_cycles,11
 pcl_bank,cell_area_um2,2255.13
