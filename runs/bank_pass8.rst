@@ -139,3 +139,21 @@ starts at the port ``rst_n``, and its capture register's clock comes about
 61 ps before the bank's mean; the write command path, the worst before, no
 longer misses. The hold miss at FF is on the ``scan_in`` ports, and needs
 delay that a threshold swap does not give.
+
+bank-signoff-11
+---------------
+
+The post-route ECO's annotation check changed after bank-signoff-10
+(commit 27a74bf, for the top), so the bank's ECO and final stages ran
+again. The ECO made the same 796 swaps, and the routed and final databases
+and the three Liberty views came out byte for byte as before; the GDS file
+was written again. Since the top's levels check asks for a bank run on the
+same GDS file, the bank was signed off once more, whole, at commit
+8d3c731 on 8 workers in 13 minutes (bank-signoff-11). Every figure and
+every item's verdict read as in bank-signoff-10, DRC clean on its windows:
+
+.. code-block:: text
+
+   figures: ... power_mw=158.43 period_ns=0.84 setup_slack_ns=-0.027758 hold_slack_ns=-0.01301 ...
+   SIGNOFF OPEN pcl_bank (not signed off): 23 passed; open: routing, lvs, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+

@@ -990,6 +990,28 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`top_pass6`
+   * - bank-signoff-11
+     - ``pcl_bank``
+     - 8d3c731
+     - sign-off, whole, on bank-route-9 after its final stage wrote the GDS file again; every item as in bank-signoff-10
+     - -27.8
+     - -451
+     - -13.0 (FF)
+     - \-
+     - 18 (router), deck clean
+     - 2,255
+     - :doc:`bank_pass8`
+   * - top-signoff-7
+     - ``ember_pcl``
+     - 8d3c731
+     - sign-off, whole, on top-route-8 with bank-signoff-11 matched: power and drop with the banks' current (639.4 mW, 0.78% on VDD), levels open on the bank's OPEN
+     - -27.7
+     - -28
+     - -15.9 (SS), -26.2 (FF); shift -8.7 (SS)
+     - 0
+     - 0 (router), deck clean
+     - 2,152
+     - :doc:`top_pass6`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

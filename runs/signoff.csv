@@ -9,7 +9,7 @@ ember_pcl,exceptions,14
 ember_pcl,hold_slack_ns,-0.026192
 ember_pcl,max_delays_ns,0.84
 ember_pcl,period_ns,0.84
-ember_pcl,power_mw,5.71306
+ember_pcl,power_mw,639.444
 ember_pcl,setup_slack_ns,-0.027683
 ember_pcl,synth_cells,7196
 ember_pcl,timed_endpoints,9973

@@ -174,7 +174,8 @@ The static drop read 0.65% on VDD and 0.66% on VSS (at a bank trunk
 repeater), 0.15% and 0.22% on the sensor's rails, against 1.2%. The levels
 item failed because the bank's final stage ran again after bank-signoff-10
 (the ECO's check changed, and the stage wrote the same database but a new
-GDS file), so no bank run had judged that file; see top-signoff-7 below.
+GDS file), so no bank run had judged that file, and the top's power and
+drop counted the spine alone (5.7 mW); see top-signoff-7 below.
 
 .. list-table::
    :header-rows: 1
@@ -205,7 +206,8 @@ GDS file), so no bank run had judged that file; see top-signoff-7 below.
      - 10, worst 361 ps
    * - Static drop, VDD and VSS
      - 0.78%, 0.68%
-     - 0.65%, 0.66%
+     - 0.65%, 0.66% without the banks' current; 0.78%, 0.69% with it
+       (top-signoff-7)
 
 The one functional hold miss at SS is a scan hop from a core register into
 an AXI row word's scan input. With the AXI registers' shift clock now near
@@ -213,6 +215,26 @@ the core's, the shift-mode hold stage puts less delay on such hops, and
 in func, where the AXI clock comes through the divider, this one is left
 15.9 ps short; the repair after global routing read +31.0 ps at the slow
 corner on the global routes, so the routed wires took it below.
+
+top-signoff-7
+-------------
+
+After bank-signoff-11 had judged the bank's GDS file, the top was signed
+off again, whole, at commit 8d3c731 on 12 workers in 31 minutes, on the
+same databases. Every item read as in top-signoff-6 except these:
+
+.. code-block:: text
+
+   levels pcl_bank: fail, build/signoff/pcl_bank/report.json says OPEN
+   power total: 639.4 mW on the run test=workload, mode func, corner SS   (5.713 mW in top-signoff-6)
+   drop/VDD: 0.78365 % (at most 1.2), 4.94 mV at u_bank_nw (179.285, 279.903)
+   drop/VSS: 0.68651 % (at most 1.2), 4.33 mV at u_bank_nw_clock_repeater_4 (370.17, 271.08)
+   SIGNOFF OPEN ember_pcl (not signed off): 25 passed; open: slack, clocks, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+With the bank's run matched, each bank copy counts with its own run's
+power, so the top's drop now carries the banks' current: 0.78% on VDD and
+0.69% on VSS against 1.2% (top-signoff-5 read 0.78% and 0.68%). The
+sensor's rails read 0.15% and 0.22% as before.
 
 Own checks on the same databases
 --------------------------------

@@ -19,13 +19,13 @@ again from an empty build folder. The post-route ECO now times one corner a
 session on the extracted wires, as sign-off does, and moves cells on failing
 setup paths and the drivers of nets over the slew limit to faster
 thresholds, SLVT included: the bank's setup went from -79.4 ps to -27.8 ps
-(bank-signoff-6 to bank-signoff-10) and its pins over the slew limit from
+(bank-signoff-6 to bank-signoff-11) and its pins over the slew limit from
 40 to 22. At the top, the clock balance now taps the test clock muxes where
 the AXI and sensor registers meet the core registers in shift; shift hold
 went from -93.7 ps to -8.7 ps at SS and the AXI reset port's removal miss
 is gone, and the top's setup from -39.2 ps to -27.7 ps (top-signoff-5 to
-top-signoff-6). The top's route converged to no violation in six
-iterations, and top-signoff-6 finds routing, DRC, LVS and the static drop
+top-signoff-7). The top's route converged to no violation in six
+iterations, and top-signoff-7 finds routing, DRC, LVS and the static drop
 clean. Closed at both levels: function, coverage, mutants, equivalence,
 gate-level simulation, static drop, DRC, and at the top routing and LVS.
 Every miss is listed below and in `signoff/pending`.
@@ -38,29 +38,34 @@ failing test. No RTL changed in this pass.
 
 Figures come from the runs listed in [runs/index.rst](runs/index.rst).
 bank-route-9 built the bank from an empty build folder with the flow of
-commit a611db3 (its ECO again, unchanged, at 27a74bf); bank-signoff-10 ran
-at commit 5babedf. top-route-8 built the top with the flow of commit
-5a62a6b up to its route and of 27a74bf after it, against bank-route-9;
-top-signoff-6 ran at commit 27a74bf, as did flat-6, targets-6, scan-6 and
-xcheck-6. The function checks are from commit bcaddbc (function-3).
+commit a611db3 (its ECO again, with the same result, at 27a74bf).
+top-route-8 built the top with the flow of commit 5a62a6b up to its route
+and of 27a74bf after it, against bank-route-9. bank-signoff-10 (commit
+5babedf) and top-signoff-6 (commit 27a74bf) signed them off first;
+bank-signoff-11 and top-signoff-7 (commit 8d3c731) signed the same
+databases off again, whole, once the bank's GDS file had been written
+again, with the same figures except the top's power and drop, which now
+count the banks' own runs. flat-6, targets-6, scan-6 and xcheck-6 ran at
+commit 27a74bf on those databases, handoff-6 at ed4bbe5. The function
+checks are from commit bcaddbc (function-3).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-10, top-signoff-6 (bench `+test=workload`) |
-| Key to result latency | at most 12 cycles | 11 | bank-signoff-10, top-signoff-6 |
-| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-10, top-signoff-6 |
+| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-11, top-signoff-7 (bench `+test=workload`) |
+| Key to result latency | at most 12 cycles | 11 | bank-signoff-11, top-signoff-7 |
+| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-11, top-signoff-7 |
 | Line and branch coverage | 90% | bank 100% of 89 lines and 15 branches; top 100% of 381 lines and 123 branches | function-3 |
-| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-10, top-signoff-6 |
-| Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,255 um2 | bank-signoff-10 |
-| Bank setup and hold, extracted | no violation | setup -27.8 ps at SS (`rst_n` to a write enable register; 55 endpoints); hold -13.0 ps at FF (`scan_in` to a scan input) | bank-signoff-10 |
-| Bank routing, DRC and LVS | clean | 18 router markers (cap of 15 iterations; 19 after 21, bank-route-6); deck clean on the windows it ran (258 rules); 4 LVS shorts | bank-signoff-10 |
-| Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS | bank-signoff-10 |
-| Bank clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 48.7 ps from the mean (6 of 703 over); clock pin slew 129 ps at TT on one pin; 22 pins over the slew limit at SS, worst 386 ps | bank-signoff-10 |
-| Top setup and hold, extracted, bank views | no violation | setup -27.7 ps at SS (one endpoint, a range checker's hit register); func hold -15.9 ps at SS (a scan hop into an AXI row word), -26.2 ps at FF (`scan_in` to a bank pin); shift hold -8.7 ps at SS (`axi_wdata` to the AXI row words), -25.6 ps at FF | top-signoff-6 |
-| Top routing, DRC and LVS | clean | router: no violation after 6 iterations (5,839, 1,407, 1,141, 50, 5, 0); routing check clean; deck clean (258 rules); LVS clean | top-route-8, top-signoff-6 |
-| Top static IR drop at SS, bump map | 1.2% | 0.65% on VDD, 0.66% on VSS, 0.15% and 0.22% on the sensor's rails | top-signoff-6 |
-| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,152 um2 | top-signoff-6 |
-| Top clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 104.1 ps from the mean; clock pin slew 133 ps at TT on 6 pins; 10 pins over the slew limit at SS, worst 361 ps | top-signoff-6 |
+| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-11, top-signoff-7 |
+| Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,255 um2 | bank-signoff-11 |
+| Bank setup and hold, extracted | no violation | setup -27.8 ps at SS (`rst_n` to a write enable register; 55 endpoints); hold -13.0 ps at FF (`scan_in` to a scan input) | bank-signoff-11 |
+| Bank routing, DRC and LVS | clean | 18 router markers (cap of 15 iterations; 19 after 21, bank-route-6); deck clean on the windows it ran (258 rules); 4 LVS shorts | bank-signoff-11 |
+| Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS | bank-signoff-11 |
+| Bank clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 48.7 ps from the mean (6 of 703 over); clock pin slew 129 ps at TT on one pin; 22 pins over the slew limit at SS, worst 386 ps | bank-signoff-11 |
+| Top setup and hold, extracted, bank views | no violation | setup -27.7 ps at SS (one endpoint, a range checker's hit register); func hold -15.9 ps at SS (a scan hop into an AXI row word), -26.2 ps at FF (`scan_in` to a bank pin); shift hold -8.7 ps at SS (`axi_wdata` to the AXI row words), -25.6 ps at FF | top-signoff-7 |
+| Top routing, DRC and LVS | clean | router: no violation after 6 iterations (5,839, 1,407, 1,141, 50, 5, 0); routing check clean; deck clean (258 rules); LVS clean | top-route-8, top-signoff-7 |
+| Top static IR drop at SS, bump map | 1.2% | 0.78% on VDD, 0.69% on VSS, 0.15% and 0.22% on the sensor's rails | top-signoff-7 |
+| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,152 um2 | top-signoff-7 |
+| Top clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 104.1 ps from the mean; clock pin slew 133 ps at TT on 6 pins; 10 pins over the slew limit at SS, worst 361 ps | top-signoff-7 |
 | Flat timing, both levels, extracted | no violation | func setup -64.9 ps at SS (the write data into `u_bank_sw`), hold -15.9 ps at SS, +3.1 ps at TT, -6.6 ps at FF; shift setup +110.0 ps, hold -16.0 ps at SS, -37.7 ps at FF | flat-6 |
 | Insertion delay, skew, flat at SS | 595 ps, 100 ps | 629.8 ps, 196.1 ps | flat-6 |
 | Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 566 to 694 ps; outputs 520 to 534 ps | flat-6 |
