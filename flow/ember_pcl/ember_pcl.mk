@@ -70,7 +70,8 @@ TOP_DETAIL_SETTINGS    = grep -E '$(call top_pattern,$(TOP_DETAIL_VARS))' $(TOP_
 TOP_CTS_SETTINGS       = grep -E '$(call top_pattern,$(TOP_CTS_VARS))' $(TOP_CONFIG) || true
 TOP_GRT_SETTINGS       = grep -E '$(call top_pattern,$(TOP_GRT_VARS))' $(TOP_CONFIG) || true
 TOP_ROUTE_SETTINGS     = grep -E '$(call top_pattern,$(TOP_ROUTE_VARS))' $(TOP_CONFIG) || true
-TOP_FINAL_SETTINGS     = grep -E '$(call top_pattern,$(TOP_FINAL_VARS))' $(TOP_CONFIG) || true
+TOP_FINAL_SETTINGS     = { grep -E '$(call top_pattern,$(TOP_FINAL_VARS))' $(TOP_CONFIG) || true; }; \
+                         echo MERGE_LEFS=$(TOP_MERGE_LEFS)
 TOP_VIEW_SETTINGS      = echo $(TOP_BANK_DB) $(TOP_BANK_SPEF) $(TOP_BANK_TREE) $(BANK_INPUT_SLEW)
 
 # Bank abstract, one session per corner

@@ -56,7 +56,8 @@ BANK_DETAIL_SETTINGS    = grep -E '$(call bank_pattern,$(BANK_DETAIL_VARS))' $(B
 BANK_CTS_SETTINGS       = grep -E '$(call bank_pattern,$(BANK_CTS_VARS))' $(BANK_CONFIG) || true
 BANK_GRT_SETTINGS       = grep -E '$(call bank_pattern,$(BANK_GRT_VARS))' $(BANK_CONFIG) || true
 BANK_ROUTE_SETTINGS     = grep -E '$(call bank_pattern,$(BANK_ROUTE_VARS))' $(BANK_CONFIG) || true
-BANK_FINAL_SETTINGS     = grep -E '$(call bank_pattern,$(BANK_FINAL_VARS))' $(BANK_CONFIG) || true
+BANK_FINAL_SETTINGS     = { grep -E '$(call bank_pattern,$(BANK_FINAL_VARS))' $(BANK_CONFIG) || true; }; \
+                          echo MERGE_LEFS=$(BANK_MERGE_LEFS)
 
 # Synthesis
 $(eval $(call flow_stage,$(BANK_STAMPS),synth,\
