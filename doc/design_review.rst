@@ -44,9 +44,11 @@ Faults in the plan
        delay chain, which the clock balance stage then shortens with it.
        The divider's clock input now runs through a repeater every 80 um.
        On the routed top the AXI registers' mean arrival is 548.0 ps at SS
-       against the boundary registers' 512.4 ps (top-signoff-5). Flat
-       insertion is 627.4 ps at an AXI row word register, over 595 ps
-       (flat-5, open).
+       against the boundary registers' 512.4 ps (top-signoff-5). In
+       shift, the test clock muxes now tap the core tree where the AXI and
+       sensor registers meet the core mean (top-route-8). Flat insertion
+       is 629.8 ps at a table SRAM of ``u_bank_nw``, over 595 ps (flat-6,
+       open).
    * - R7
      - A 1.4% top share of the 2% IR budget is short of the 1.67% that the
        top needs at a 50 um bump pitch.
@@ -57,9 +59,9 @@ Faults in the plan
        stacks while the top with its bump map drops 0.96%.
      - IR runs of each level: the bank dropped 1.87% with M5 straps
        5.4 um apart (bank-signoff-3) and 0.46% on VDD and 0.45% on VSS with
-       them 2.7 um apart (bank-signoff-4), within 0.8%; the top drops 0.78%
-       on VDD, 0.68% on VSS and 0.15% and 0.22% on the sensor's rails,
-       within 1.2% (top-signoff-5).
+       them 2.7 um apart (bank-signoff-4, and again in bank-signoff-11),
+       within 0.8%; the top drops 0.78% on VDD, 0.69% on VSS and 0.15% and
+       0.22% on the sensor's rails, within 1.2% (top-signoff-7).
 
 Cases from a second reading
 ---------------------------

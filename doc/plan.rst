@@ -476,9 +476,9 @@ arrival (340.6 ps after its pin), and takes buffers out of the chain until
 they meet: on the routed top the spine's core registers come at a mean of
 543.5 ps at SS (top-signoff-2). Each of the spine's clock gates hangs on
 the earlier net of the spine's tree that brings its registers nearest the
-core mean. Flat insertion is 627.4 ps, over the 595 ps limit, at an AXI
-row word register on ``clk_axi``, with 210.4 ps of skew (flat-5). The skew
-limit is 100 ps flat across both levels.
+core mean. Flat insertion is 629.8 ps, over the 595 ps limit, at a table
+SRAM of ``u_bank_nw``, with 196.1 ps of skew (flat-6). The skew limit is
+100 ps flat across both levels.
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
@@ -496,18 +496,18 @@ the ``clk_core`` port, with the figures of the last routed pass.
      - Last routed pass
    * - port to each bank's clock pin (trunk, repeaters, delay buffers)
      - 200 ps
-     - 227.3 to 247.9 ps (flat-5, at the first buffers behind the pin)
+     - 228.4 to 254.4 ps (flat-6, at the first buffers behind the pin)
    * - bank pin to the bank's registers' mean
      - 345 ps
-     - 274.9 to 281.6 ps flat (flat-5); 340.1 ps in bank-route-5's own
+     - 274.4 to 281.4 ps flat (flat-6); 340.1 ps in bank-route-9's own
        views
    * - bank registers' mean
      - 545 ps
-     - 508.4 to 522.7 ps over the four banks (flat-5)
+     - 509.4 to 528.8 ps over the four banks (flat-6)
    * - window for every register, gated group, SRAM and port register
      - 495 to 595 ps
-     - 417.0 ps (best-of-four default action registers) to 627.4 ps (an
-       AXI row word register) (flat-5)
+     - 433.7 ps (best-of-four default action registers) to 629.8 ps (a
+       table SRAM of ``u_bank_nw``) (flat-6)
 
 The window is the bank mean plus 50 ps and minus 50 ps, which gives 100 ps
 of skew at most and leaves 50 ps between the bank mean and the 595 ps
