@@ -135,7 +135,7 @@ top on 9 workers; the flow's default is `NUM_CORES=4`.
 | `make flat-timing`, `flat-timing-bad` | Flat timing across both levels in `sta` (func at SS, TT and FF, shift at SS and FF), each bank's clock arrivals, and the bad inputs |
 | `make targets-check`, `targets-check-bad` | Layout targets that the sign-off command does not measure, and their bad inputs |
 | `make bank-check` | Floorplan and scan targets on the placed bank |
-| `make bank-route-eco`, `make top-route-eco`, `make bank-route-eco-bad` | Post-route ECO by threshold-voltage swaps on the routed database, one corner a session on the extracted wires, kept only if fresh sessions of both corners time them better; and its check keeping the router's database against a list of slowing swaps |
+| `make bank-route-eco`, `make top-route-eco`, `make bank-route-eco-bad` | Post-route ECO by threshold-voltage swaps on the routed database (RVT to LVT to SLVT on failing setup paths and on the drivers of nets over the slew limit, SLVT within 5% of the cells; LVT to RVT for hold), one corner a session on the extracted wires, kept only if fresh sessions of both corners time them better; and its check keeping the router's database against a list of slowing swaps |
 | `make top-scan-hold-bad` | The shift-mode hold stage stopping on scan inputs that have no hold check |
 | `make write-hold-bad` | The SRAM models' write data check stopping a run with back-to-back writes |
 | `make handoff`, `make handoff-bad` | Hand-off views of both levels and the sensor in `build/handoff`, each read back in the tool that uses it, and the read-back failing on a damaged copy |
