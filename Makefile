@@ -27,9 +27,10 @@ FORCE:
 define flow_stage
 $(1)/$(2).hash: FORCE
 	@mkdir -p $(1)
-	@{ sha256sum $(5) /dev/null; $(6); } > $(1)/$(2).hash.new
-	@cmp -s $(1)/$(2).hash.new $(1)/$(2).hash || mv $(1)/$(2).hash.new $(1)/$(2).hash
-	@rm -f $(1)/$(2).hash.new
+	@new=$(1)/$(2).hash.new.$$$$$$$$; \
+	{ sha256sum $(5) /dev/null; $(6); } > $$$$new && \
+	{ cmp -s $$$$new $(1)/$(2).hash || mv $$$$new $(1)/$(2).hash; } && \
+	rm -f $$$$new
 
 $(1)/$(2).done: $(1)/$(2).hash $(if $(4),$(1)/$(4).done)
 	@echo "flow: $(2)"
@@ -69,7 +70,10 @@ top-early: $(TOP_STAMPS)/synth.done
 # Both levels are built to GDS and signed off, the bank first, because the
 # top's levels check reads the bank's run. The project's own checks follow.
 # Every step runs whatever failed before it, and the target fails at the end
-# if any step did.
+# if any step did. Two pairs of steps run side by side, each in a make of its
+# own that builds stages the other only hashes: the bank's routing with the
+# top's synthesis, placement and clock tree (which take the bank's tree
+# stage), then the bank's sign-off run with the rest of the top.
 OWN_CHECKS := scan-shift-bank scan-shift-top scan-shift-bad xcheck-rtl xcheck-bad write-hold-bad top-scan-hold-bad \
               flat-timing flat-timing-bad targets-check targets-check-bad
 
@@ -92,7 +96,14 @@ own-checks:
 
 signoff:
 	@status=0; \
-	for step in signoff-bank signoff-top own-checks; do \
+	$(MAKE) --no-print-directory bank-cts || { echo "signoff: bank-cts failed"; status=1; }; \
+	( $(MAKE) --no-print-directory bank-views || { echo "signoff: bank-views failed"; exit 1; } ) & bank_job=$$!; \
+	$(MAKE) --no-print-directory top-cts || { echo "signoff: top-cts failed"; status=1; }; \
+	wait $$bank_job || status=1; \
+	( $(MAKE) --no-print-directory signoff-bank || { echo "signoff: signoff-bank failed"; exit 1; } ) & bank_job=$$!; \
+	$(MAKE) --no-print-directory top-final || { echo "signoff: top-final failed"; status=1; }; \
+	wait $$bank_job || status=1; \
+	for step in signoff-top own-checks; do \
 	  $(MAKE) --no-print-directory $$step || { echo "signoff: $$step failed"; status=1; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "signoff: every step passed"; else echo "signoff: a step failed"; fi; \

@@ -7,6 +7,18 @@ source constraints/ember_pcl_func.sdc
 # repair covers every QN to SI hop. The sign-off modes hold scan_en instead.
 unset_case_analysis [get_ports scan_en]
 
+# Scan input hold margin
+# The chain inputs' budgets count from the register nearest the clock mean.
+# The flow's constraints fix that register once, on the tree as estimated,
+# and sign-off picks it again at each corner on the extracted layout: at FF
+# it counted scan_in[1] from a register 299 ps after the port and read hold
+# 26 ps short at u_bank_sw/scan_in[1] (top-signoff-7), where the repair
+# after global routing had met its 10 ps margin against the routed bank's
+# views as well (probe top-grt-t2). The flow's hold repair therefore counts
+# the scan inputs' minimum delay 40 ps earlier than the sign-off modes do,
+# which asks it for more delay on these paths and relaxes no check.
+set_input_delay {*}$core_clock -min -40 $scan_inputs
+
 # Shift clock
 create_clock -name clk_scan -period 5000 -add [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_scan]

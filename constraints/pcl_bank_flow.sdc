@@ -7,6 +7,16 @@ source constraints/pcl_bank_func.sdc
 # hop. The sign-off modes hold scan_en instead.
 unset_case_analysis [get_ports scan_en]
 
+# Scan input hold margin
+# The chain inputs' first scan flops sit on leaves up to 58 ps after the
+# register that the port budgets count from, and sign-off read their hold
+# at FF 13 ps short on the extracted layout (bank-signoff-11), where the
+# repair after global routing had kept its 10 ps margin on estimated wires.
+# The flow's hold repair therefore counts the scan inputs' minimum delay
+# 30 ps earlier than the sign-off modes do, which asks it for more delay on
+# these paths and relaxes no check.
+set_input_delay {*}$spine_clock -min -30 $test_inputs
+
 # Shift clock
 create_clock -name clk_scan -period 5000 -add [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_scan]

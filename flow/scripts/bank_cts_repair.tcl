@@ -86,6 +86,62 @@ foreach iterm $::bank_sram_clock_pins {
 }
 detailed_placement
 
+# Registers on a branch net
+# The tree builder can leave a register on a branch net that also feeds leaf
+# buffers: partial_q[827] hung on clknet_4_8__leaf_clk_core_regs, whose
+# BUFx24 drives seven leaf buffers over 80 um, and its clock pin took 129 ps
+# of slew at TT against 60 (bank-signoff-11). Each such register moves to
+# the net of the nearest leaf buffer that drives registers alone.
+proc bank_clock_buffer_loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(BUF|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+      incr count
+    }
+  }
+  return $count
+}
+set pure_leaves {}
+set branch_registers {}
+foreach net $leaves {
+  if {[bank_clock_buffer_loads $net] == 0} {
+    lappend pure_leaves $net
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && [regexp {DFF|^SDF} [[[$iterm getInst] getMaster] getName]]} {
+      lappend branch_registers $iterm
+    }
+  }
+}
+foreach iterm $branch_registers {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach net $pure_leaves {
+    set driver [bank_net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "bank_cts: no leaf net for [[$iterm getInst] getName]"
+  }
+  set from [[$iterm getNet] getName]
+  $iterm disconnect
+  $iterm connect $best
+  puts "bank_cts: [[$iterm getInst] getName] moved from the branch net $from to the leaf net [$best getName],\
+    [format %.1f [expr {$best_distance / 1000.0}]] um from its buffer"
+}
+puts "bank_cts: [llength $branch_registers] registers moved from branch nets to leaf nets"
+
 # Read the constraints with the tree built
 set ::clock_tree_built 1
 source $::env(BANK_FLOW_SDC)

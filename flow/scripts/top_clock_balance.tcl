@@ -67,6 +67,65 @@ proc balance_banks {bank_tree} {
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# Registers far from their leaf
+# The tree builder hung u_ingress.write_valid[1] on clknet_leaf_4_clk_core,
+# whose buffer stands 168 um away (top-route-8's tree, commit a611db3), and
+# its clock pin took 133 ps of slew at TT against 60 (top-signoff-7). Each
+# register on a leaf net of the core tree whose buffer stands more than
+# 60 um away moves to the nearest leaf net of that tree. The clock gates,
+# which the tree stage's hook taps on purpose, stay where they are.
+proc top_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set core_leaves {}
+foreach net [$block getNets] {
+  if {[regexp {^clknet_leaf_[0-9]+_clk_core$} [$net getName]] && [top_net_driver $net] ne ""} {
+    lappend core_leaves $net
+  }
+}
+set far_registers {}
+foreach net $core_leaves {
+  lassign [[top_net_driver $net] getLocation] dx dy
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"
+        || ![regexp {DFF|^SDF} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $dx) + abs($y - $dy) > 60000} {
+      lappend far_registers $iterm
+    }
+  }
+}
+foreach iterm $far_registers {
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 0
+  foreach net $core_leaves {
+    lassign [[top_net_driver $net] getLocation] dx dy
+    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  set from [$iterm getNet]
+  lassign [[top_net_driver $from] getLocation] dx dy
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "top_clock_balance: %s moved from %s (%.1f um) to %s (%.1f um)" \
+    [[$iterm getInst] getName] [$from getName] [expr {(abs($x - $dx) + abs($y - $dy)) / 1000.0}] \
+    [$best getName] [expr {$best_distance / 1000.0}]]
+}
+puts "top_clock_balance: [llength $far_registers] registers moved to a nearer leaf"
+estimate_parasitics -placement
+
 # The registers behind each spine clock gate
 proc top_gated_pins {gate} {
   set pins {}
@@ -92,7 +151,6 @@ proc top_gated_pins {gate} {
   return $pins
 }
 set spine_gates {}
-set gated {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]
       || [regexp {^(u_axi_divider|u_axi\.)} [$inst getName]]} {
@@ -100,19 +158,24 @@ foreach inst [$block getInsts] {
   }
   set pins [top_gated_pins $inst]
   dict set spine_gates $inst $pins
-  foreach pin $pins {
-    dict set gated $pin 1
-  }
 }
 
-# The core registers: the spine's, without the gated groups and the AXI and
-# sensor domains
-proc top_core_pins {gated} {
+# The core registers: the spine's, without the AXI and sensor domains.
+# The mean takes in the gated groups' registers. The database escapes the
+# brackets of a bus bit's name (write_data\[209\]) and the timer does not,
+# so the earlier test of each pin against the gated list matched none of the
+# 813 gated registers, and every tree of record (top-signoff-1 to
+# top-signoff-7) was balanced to the mean of all spine registers. A run with
+# the names matched (probe top-cts-9) aimed the gates at the other registers'
+# mean alone: the gated groups then spread from 477 to 724 ps, and the
+# shift-mode hold stage left -116.8 ps after 2,910 buffers, where the tree of
+# record had +19.9 ps after 1,686. The test is therefore gone, and the mean
+# is that of every spine register, as built.
+proc top_core_pins {} {
   set pins {}
   foreach pin [sta::all_registers -clock_pins] {
     set name [get_full_name $pin]
-    if {[dict exists $gated $name]
-        || [regexp {^(u_bank_|u_sensor|u_axi\.|u_sense_if|u_axi_reset_port|axi_reset_n)} $name]} {
+    if {[regexp {^(u_bank_|u_sensor|u_axi\.|u_sense_if|u_axi_reset_port|axi_reset_n)} $name]} {
       continue
     }
     set arrival [get_property $pin arrival_max_rise]
@@ -125,7 +188,7 @@ proc top_core_pins {gated} {
   }
   return $pins
 }
-set core_pins [top_core_pins $gated]
+set core_pins [top_core_pins]
 proc top_gated_range {spine_gates} {
   set means {}
   dict for {gate pins} $spine_gates {

@@ -202,7 +202,6 @@ proc top_mean {pins} {
   return [expr {$total / max([llength $pins], 1)}]
 }
 set spine_gates {}
-set gated {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]
       || [regexp {^(u_axi_divider|u_axi\.)} [$inst getName]]} {
@@ -210,15 +209,21 @@ foreach inst [$block getInsts] {
   }
   set pins [top_gated_pins $inst]
   dict set spine_gates $inst $pins
-  foreach pin $pins {
-    dict set gated $pin 1
-  }
 }
+# The mean takes in the gated groups' registers. The database escapes the
+# brackets of a bus bit's name (write_data\[209\]) and the timer does not,
+# so the earlier test of each pin against the gated list matched none of the
+# 813 gated registers, and every tree of record (top-signoff-1 to
+# top-signoff-7) was balanced to the mean of all spine registers. A run with
+# the names matched (probe top-cts-9) aimed the gates at the other registers'
+# mean alone: the gated groups then spread from 477 to 724 ps, and the
+# shift-mode hold stage left -116.8 ps after 2,910 buffers, where the tree of
+# record had +19.9 ps after 1,686. The test is therefore gone, and the mean
+# is that of every spine register, as built.
 set core_pins {}
 foreach pin [sta::all_registers -clock_pins] {
   set name [get_full_name $pin]
-  if {[dict exists $gated $name]
-      || [regexp {^(u_bank_|u_sensor|u_axi\.|u_sense_if|u_axi_reset_port|axi_reset_n)} $name]} {
+  if {[regexp {^(u_bank_|u_sensor|u_axi\.|u_sense_if|u_axi_reset_port|axi_reset_n)} $name]} {
     continue
   }
   set arrival [get_property $pin arrival_max_rise]
