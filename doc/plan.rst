@@ -469,14 +469,20 @@ At the top, a trunk of BUFx16f repeaters, one every 80 um or less, runs from
 a buffer at the clock port to each bank's clock pin. The north banks' pins
 lie 188 um further away, so the south branches carry delay buffers to match
 them, and the four pins see the clock at about 300 ps. The spine's own tree
-is built below a chain of delay buffers at the port that brings its core
-registers to the banks' registers. A stage of its own after the tree
-measures both in a fresh session, with the routed bank's own mean clock
-arrival (340.6 ps after its pin), and takes buffers out of the chain until
-they meet: on the routed top the spine's core registers come at a mean of
-543.5 ps at SS (top-signoff-2). Each of the spine's clock gates hangs on
-the earlier net of the spine's tree that brings its registers nearest the
-core mean. Flat insertion is 629.8 ps, over the 595 ps limit, at a table
+is built below a chain of delay buffers at the port that brings the mean
+of every spine register to the banks' registers. A stage of its own after
+the tree measures both in a fresh session, with the routed bank's own mean
+clock arrival (340.6 ps after its pin), and takes buffers out of the chain
+until they meet. Each of the spine's clock gates hangs on the earlier net
+of the spine's tree that brings its registers nearest that mean. The mean
+takes in the 813 registers of the gated groups, which stand after the
+others: the ungated spine registers, the port registers among them, come
+about 80 ps before the banks' registers and the gated groups after them
+(top-signoff-7, and the seventh pass in the runs). The scripts were meant
+to leave the gated groups out of the mean but never did; a run that left
+them out could not tap the gates early enough and lost 137 ps of shift
+hold, so the mean stays as built. Each register more than 60 um from its
+leaf buffer moves to the nearest leaf of the core tree in the same stage. Flat insertion is 629.8 ps, over the 595 ps limit, at a table
 SRAM of ``u_bank_nw``, with 196.1 ps of skew (flat-6). The skew limit is
 100 ps flat across both levels.
 Insertion budget

@@ -1012,6 +1012,61 @@ diagnosis and the fix.
      - 0 (router), deck clean
      - 2,152
      - :doc:`top_pass6`
+   * - top-cts-9
+     - ``ember_pcl``
+     - 1888438, with the gated registers left out of the spine mean
+     - clock balance and shift-mode hold, then stopped at global route: gated groups 477 to 724 ps, shift hold -116.8 ps after 2,910 buffers; dropped
+     - \-
+     - \-
+     - -116.8 (shift, placement wires)
+     - \-
+     - \-
+     - \-
+     - :doc:`release_pass`
+   * - top-grt-t2
+     - ``ember_pcl``
+     - 1888438, repair sessions with the routed bank's views
+     - the three repair sessions after global routing on top-route-8's global route; every figure as in top-route-8; dropped
+     - -21.9
+     - \-
+     - +4.9 (FF)
+     - \-
+     - \-
+     - \-
+     - :doc:`release_pass`
+   * - bank-grt-x2
+     - ``pcl_bank``
+     - 1888438 with the bank changes of b83a835
+     - synthesis to global route, 10 threads (bank-grt-x on 6 threads gave the same figures); scan_in[1] hold at FF +7.9 ps on placement wires
+     - -53.6
+     - -3,962
+     - -36.7 (flow constraints)
+     - \-
+     - \-
+     - \-
+     - :doc:`release_pass`
+   * - bank-signoff-12 (release-1)
+     - ``pcl_bank``
+     - b83a835
+     - built from a clean checkout with an empty build folder on 8 threads, and signed off whole; LVS clean, clock pin slew met
+     - -30.2
+     - -943
+     - -6.7 (FF)
+     - \-
+     - 5 (router), deck clean
+     - 2,261
+     - :doc:`release_pass`
+   * - release-bank-1
+     - ``pcl_bank``
+     - b83a835
+     - ``signoff run --release`` on bank-signoff-12's build: SIGNOFF FAIL (routing, LVS pending row, slack, clocks, electrical)
+     - -30.2
+     - -943
+     - -6.7 (FF)
+     - \-
+     - 5 (router)
+     - 2,261
+     - :doc:`release_pass`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.
