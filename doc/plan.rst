@@ -482,9 +482,11 @@ about 80 ps before the banks' registers and the gated groups after them
 to leave the gated groups out of the mean but never did; a run that left
 them out could not tap the gates early enough and lost 137 ps of shift
 hold, so the mean stays as built. Each register more than 60 um from its
-leaf buffer moves to the nearest leaf of the core tree in the same stage. Flat insertion is 629.8 ps, over the 595 ps limit, at a table
-SRAM of ``u_bank_nw``, with 196.1 ps of skew (flat-6). The skew limit is
-100 ps flat across both levels.
+leaf buffer moves to the nearest leaf of the core tree in the same stage.
+Flat insertion is 640.2 ps, over the 595 ps limit, at a table SRAM of
+``u_bank_nw``, with 220.6 ps of skew (flat-7). The skew limit is 100 ps
+flat across both levels.
+
 Insertion budget
 ~~~~~~~~~~~~~~~~
 
@@ -502,18 +504,18 @@ the ``clk_core`` port, with the figures of the last routed pass.
      - Last routed pass
    * - port to each bank's clock pin (trunk, repeaters, delay buffers)
      - 200 ps
-     - 228.4 to 254.4 ps (flat-6, at the first buffers behind the pin)
+     - 229.1 to 258.0 ps (flat-7, at the first buffers behind the pin)
    * - bank pin to the bank's registers' mean
      - 345 ps
-     - 274.4 to 281.4 ps flat (flat-6); 340.1 ps in bank-route-9's own
-       views
+     - 266.6 to 273.5 ps flat (flat-7); 330.9 ps in the release-1
+       bank's own views
    * - bank registers' mean
      - 545 ps
-     - 509.4 to 528.8 ps over the four banks (flat-6)
+     - 502.3 to 524.6 ps over the four banks (flat-7)
    * - window for every register, gated group, SRAM and port register
      - 495 to 595 ps
-     - 433.7 ps (best-of-four default action registers) to 629.8 ps (a
-       table SRAM of ``u_bank_nw``) (flat-6)
+     - 419.7 ps (best-of-four default action registers) to 640.2 ps (a
+       table SRAM of ``u_bank_nw``) (flat-7)
 
 The window is the bank mean plus 50 ps and minus 50 ps, which gives 100 ps
 of skew at most and leaves 50 ps between the bank mean and the 595 ps

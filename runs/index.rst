@@ -1067,6 +1067,39 @@ diagnosis and the fix.
      - 5 (router)
      - 2,261
      - :doc:`release_pass`
+   * - top-signoff-8 (release-1)
+     - ``ember_pcl``
+     - b83a835
+     - built from a clean checkout against bank-signoff-12's bank, router 0 after 13 iterations, signed off whole; setup met, deck 2 M4 spacing markers
+     - +0.8
+     - 0
+     - met (SS, TT); -3.4 (FF); shift -5.5 (SS)
+     - 0
+     - 0 (router), 2 (deck)
+     - 2,169
+     - :doc:`release_pass`
+   * - flat-7, targets-7, scan-7, xcheck-7 (release-1)
+     - both
+     - b83a835
+     - flat timing fails (setup -65.7 ps, insertion 640.2 ps, skew 220.6 ps, input budgets 578 to 701 ps); targets, scan shift, four-state reset and every planted fault pass
+     - -65.7
+     - -1,600
+     - +5.0 (SS), -26.1 (FF); shift -5.3 (SS), -47.8 (FF)
+     - \-
+     - \-
+     - \-
+     - :doc:`release_pass`
+   * - handoff-7
+     - both
+     - b83a835
+     - ``make handoff`` on release-1's build: all 19 views built and read back
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release_pass`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

@@ -174,4 +174,63 @@ SLVT. Static drop 0.46% on VDD and 0.45% on VSS, DRC clean, cells
 LVS (the pending row above), slack, clocks and electrical failing, since
 the release bars allow nothing open.
 
-RELEASE_TOP
+Top, top-signoff-8 (inside release-1). The top's flow started from the
+bank's tree stage beside the bank's route and took the routed bank's views
+from its clock balance on. The balance moved ``u_ingress.write_valid[2]``
+from a leaf 155.1 um away to one 7.9 um away (on this build the far
+register was bit 2). The shift-mode hold stage ended at +20.0 ps. The
+repairs after global routing read setup +0.2 ps at the slow corner and
+hold -6.0 ps at the fast corner on the flow's constraints (40 ps of scan
+input margin included). The router's violations by iteration were 8,744,
+2,498, 1,985, 82, 11, 11, 1, 1, 1, 1, 1, 1 and 0 (top-route-8: 5,839 ...
+0 in 6). The post-route ECO kept 154 swaps (slow corner setup -35.7 to
++0.8 ps).
+
+.. code-block:: text
+
+   SIGNOFF FAIL ember_pcl (not signed off): 24 passed; failed: drc; open: slack, clocks, electrical, levels
+   drc rule/M4.S.1 fail 2 of 'Min. vertical spacing between M4 : 24nm' at (226.80, 316.68) in ember_pcl, (226.80, 316.70) in ember_pcl; stock blocks have none
+   slack hold/func/FF fail -0.003377 ns (at least 0), scan_in[9] to u_bank_se/scan_in[1]; 4 of 4847 endpoints miss, by 0.008203 ns in all
+   slack hold/scan_shift/SS fail -0.005473 ns (at least 0), axi_wdata[27] to u_axi.g_row_word[2].g_byte[3].value[3]$_DFF_P_/D; 14 of 4872 endpoints miss, by 0.03105 ns in all
+   slack output_hold/scan_shift/FF fail -0.007286 ns (at least 0), clk_core to clk_axi_out; 1 of 106 endpoints miss, by 0.007286 ns in all
+   clocks port_skew/func/SS/clk_core fail 0.096431 ns (at most 0.042), u_select.result_rule[2]$_SDFF_PN0_/CLK at 0.4045, mean 0.501; 153 of 153 port registers over
+   clocks slew/func/TT fail 66.52 ps (at most 60), u_sense_if.reading[7]$_SDFFE_PN0P_/CLK; 4 of 1592 pins over
+   electrical slew/func/SS fail 14 pins over; worst _09646_/A 0.3721 ns (at most 0.32), _09794_/B 0.3683 ns (at most 0.32)
+
+Against top-signoff-7: setup is met (+0.8 ps, from -27.7 ps); functional
+hold is met at SS and TT and -3.4 ps at FF (-15.9, -1.0 and -26.2 ps);
+shift hold -5.5 ps at SS on 14 endpoints and -5.9 ps at FF (-8.7 ps on 37
+and -25.6 ps); clock pin slew 66.5 ps at TT (133.3 ps); port register skew
+96.4 ps (104.1 ps). Worse: the forwarded clock's output hold in shift,
+-7.3 ps at FF (-4.2 ps), 14 pins over the slew limit (10), and the deck
+finds 2 M4 spacing markers at (226.80, 316.7) um where top-signoff-7 found
+none; the router ended with none, and the markers were not looked at in
+this pass. Routing check and LVS clean; static drop 0.78% on VDD, 0.67% on
+VSS, 0.15% and 0.22% on the sensor's rails; 640.4 mW; spine cells
+2,169 um2. Sign-off's levels check read the bank's release run as FAIL.
+
+Own checks (inside release-1): scan shift through all 4 chains of the bank
+and all 20 of the top, four-state reset simulation, the planted faults of
+each check, and the layout targets (SLVT 8.3% of the cells) pass.
+flat-timing fails (flat-7):
+
+.. code-block:: text
+
+   func SS   setup -65.7 ps  u_ingress.write_data[91]$_DFF_P_/QN -> u_bank_sw/wr_data_q[91]$_DFF_P_/D
+   func SS   hold  +5.0 ps; func TT passes; func FF hold -26.1 ps  u_select.result_rule[5]$_SDFF_PN0_/QN -> scan_out[19]
+   func SS   clock_insertion 640.2 ps at u_bank_nw/u_table[12].u_ram/clk, limit 595 ps
+   func SS   clock_skew 220.6 ps, earliest 419.7 ps at u_select.default_action[9]$_SDFFE_PN0P_/CLK, limit 100 ps
+   func SS   port_input 578.3 to 700.6 ps against 520 ps in the four placements; port_output 508.8 to 547.3 ps against 560 ps
+   func SS   sensor_setup and sensor_hold pass (hold +144.2 ps at u_sensor/sample)
+   shift SS  setup +13.8 ps; hold -5.3 ps  axi_wdata[27] -> u_axi.g_row_word[2].g_byte[3].value[3]$_DFF_P_/D
+   shift FF  hold -47.8 ps  clk_core -> clk_axi_out
+
+``make signoff`` took 200 minutes 46 seconds of wall time from the empty
+build folder and ended "signoff: a step failed" (signoff-bank,
+signoff-top and own-checks).
+
+``make handoff`` on the same build (handoff-7, 76 seconds) built and read
+back all 19 views of both levels and the sensor.
+
+``signoff run --release`` on the top (release-top-1) runs on the same
+build; its verdict is added here when it ends.

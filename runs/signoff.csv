@@ -1,30 +1,30 @@
 name,figure,value
 ember_pcl,bench_keys_per_cycle,1
 ember_pcl,bench_latency_cycles,11
-ember_pcl,cell_area_um2,2152.27
+ember_pcl,cell_area_um2,2169.23
 ember_pcl,core_area_um2,289755
 ember_pcl,die_area_um2,292255
 ember_pcl,excepted_endpoints,110
 ember_pcl,exceptions,14
-ember_pcl,hold_slack_ns,-0.026192
+ember_pcl,hold_slack_ns,-0.007286
 ember_pcl,max_delays_ns,0.84
 ember_pcl,period_ns,0.84
-ember_pcl,power_mw,639.444
-ember_pcl,setup_slack_ns,-0.027683
+ember_pcl,power_mw,640.374
+ember_pcl,setup_slack_ns,0.000812
 ember_pcl,synth_cells,7196
 ember_pcl,timed_endpoints,9973
-ember_pcl,wire_length_um,493755
+ember_pcl,wire_length_um,491403
 pcl_bank,bench_keys_per_cycle,1
 pcl_bank,bench_latency_cycles,11
-pcl_bank,cell_area_um2,2255.13
+pcl_bank,cell_area_um2,2261.14
 pcl_bank,core_area_um2,62360.4
 pcl_bank,die_area_um2,63510.5
 pcl_bank,excepted_endpoints,10304
 pcl_bank,exceptions,4
-pcl_bank,hold_slack_ns,-0.01301
+pcl_bank,hold_slack_ns,-0.006712
 pcl_bank,period_ns,0.84
-pcl_bank,power_mw,158.433
-pcl_bank,setup_slack_ns,-0.027758
+pcl_bank,power_mw,158.663
+pcl_bank,setup_slack_ns,-0.030159
 pcl_bank,synth_cells,8211
 pcl_bank,timed_endpoints,19006
-pcl_bank,wire_length_um,756356
+pcl_bank,wire_length_um,758102

@@ -11,24 +11,28 @@ thermal and droop sensor interface. A result leaves 11 cycles after its key.
 
 ![Routed top: four banks around the spine, M2 to M7](doc/images/ember_pcl_routed.png)
 
-The routed top above is drawn from its GDS (top-route-8), with the four
-routed banks of bank-route-9 merged in.
+The routed top above is drawn from its GDS (top-signoff-8, release-1), with
+the four routed banks of bank-signoff-12 merged in.
 
-The design is **not signed off**. In the sixth pass both levels were built
-again from an empty build folder. The post-route ECO now times one corner a
-session on the extracted wires, as sign-off does, and moves cells on failing
-setup paths and the drivers of nets over the slew limit to faster
-thresholds, SLVT included: the bank's setup went from -79.4 ps to -27.8 ps
-(bank-signoff-6 to bank-signoff-11) and its pins over the slew limit from
-40 to 22. At the top, the clock balance now taps the test clock muxes where
-the AXI and sensor registers meet the core registers in shift; shift hold
-went from -93.7 ps to -8.7 ps at SS and the AXI reset port's removal miss
-is gone, and the top's setup from -39.2 ps to -27.7 ps (top-signoff-5 to
-top-signoff-7). The top's route converged to no violation in six
-iterations, and top-signoff-7 finds routing, DRC, LVS and the static drop
-clean. Closed at both levels: function, coverage, mutants, equivalence,
-gate-level simulation, static drop, DRC, and at the top routing and LVS.
-Every miss is listed below and in `signoff/pending`.
+The design is **not signed off**, and release 1.0 is not declared. The
+release run, release-1, built both levels from a clean checkout of commit
+b83a835 with an empty build folder (`make signoff`, 201 minutes on 8
+threads) and signed them off whole; every figure below comes from it.
+`signoff run --release` on the bank (release-bank-1) ends SIGNOFF FAIL, as
+it must while items are open. Closure has not ended: several misses below
+have had fewer than three attempts (see `signoff/pending` and
+[the seventh pass's record](runs/release_pass.rst)).
+
+Against the earlier pass, release-1 brings: at the top, setup met
+(-27.7 ps before), functional hold met at SS and TT and -3.4 ps at FF
+(-26.2 ps), clock pin slew 66.5 ps (133 ps); in the bank, LVS clean (4
+shorts before), 5 router markers (18), clock pin slew met (129 ps), hold
+-6.7 ps at FF (-13.0 ps). Worse: the bank's pins over the slew limit (42,
+worst 689 ps, against 22), the bank's port register skew (59.6 ps against
+48.7 ps), and 2 M4 spacing markers in the top's deck run. Closed at both
+levels: function, coverage, mutants, equivalence, gate-level simulation,
+static drop, and LVS; DRC in the bank, routing at the top; the top's
+setup.
 
 The RTL is frozen at commit c3dd035 (the last RTL change, in the best-of-four
 compare). After it, an RTL change needs a reason from a report, a review or a
@@ -36,72 +40,68 @@ failing test. No RTL changed in this pass.
 
 ## Targets and results
 
-Figures come from the runs listed in [runs/index.rst](runs/index.rst).
-bank-route-9 built the bank from an empty build folder with the flow of
-commit a611db3 (its ECO again, with the same result, at 27a74bf).
-top-route-8 built the top with the flow of commit 5a62a6b up to its route
-and of 27a74bf after it, against bank-route-9. bank-signoff-10 (commit
-5babedf) and top-signoff-6 (commit 27a74bf) signed them off first;
-bank-signoff-11 and top-signoff-7 (commit 8d3c731) signed the same
-databases off again, whole, once the bank's GDS file had been written
-again, with the same figures except the top's power and drop, which now
-count the banks' own runs. flat-6, targets-6, scan-6 and xcheck-6 ran at
-commit 27a74bf on those databases, handoff-6 at ed4bbe5. The function
-checks are from commit bcaddbc (function-3).
+Figures come from release-1 at commit b83a835 (bank-signoff-12,
+top-signoff-8 and the own checks flat-7, targets-7, scan-7 and xcheck-7
+inside it), listed in [runs/index.rst](runs/index.rst) with the record
+[runs/release_pass.rst](runs/release_pass.rst). The function checks are
+from the same runs; line and branch coverage from function-3 (commit
+bcaddbc). The hand-off views are from handoff-7 on release-1's build.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-11, top-signoff-7 (bench `+test=workload`) |
-| Key to result latency | at most 12 cycles | 11 | bank-signoff-11, top-signoff-7 |
-| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-11, top-signoff-7 |
+| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-12, top-signoff-8 (bench `+test=workload`) |
+| Key to result latency | at most 12 cycles | 11 | bank-signoff-12, top-signoff-8 |
+| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-12, top-signoff-8 |
 | Line and branch coverage | 90% | bank 100% of 89 lines and 15 branches; top 100% of 381 lines and 123 branches | function-3 |
-| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-11, top-signoff-7 |
-| Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,255 um2 | bank-signoff-11 |
-| Bank setup and hold, extracted | no violation | setup -27.8 ps at SS (`rst_n` to a write enable register; 55 endpoints); hold -13.0 ps at FF (`scan_in` to a scan input) | bank-signoff-11 |
-| Bank routing, DRC and LVS | clean | 18 router markers (cap of 15 iterations; 19 after 21, bank-route-6); deck clean on the windows it ran (258 rules); 4 LVS shorts | bank-signoff-11 |
-| Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS | bank-signoff-11 |
-| Bank clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 48.7 ps from the mean (6 of 703 over); clock pin slew 129 ps at TT on one pin; 22 pins over the slew limit at SS, worst 386 ps | bank-signoff-11 |
-| Top setup and hold, extracted, bank views | no violation | setup -27.7 ps at SS (one endpoint, a range checker's hit register); func hold -15.9 ps at SS (a scan hop into an AXI row word), -26.2 ps at FF (`scan_in` to a bank pin); shift hold -8.7 ps at SS (`axi_wdata` to the AXI row words), -25.6 ps at FF | top-signoff-7 |
-| Top routing, DRC and LVS | clean | router: no violation after 6 iterations (5,839, 1,407, 1,141, 50, 5, 0); routing check clean; deck clean (258 rules); LVS clean | top-route-8, top-signoff-7 |
-| Top static IR drop at SS, bump map | 1.2% | 0.78% on VDD, 0.69% on VSS, 0.15% and 0.22% on the sensor's rails | top-signoff-7 |
-| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,152 um2 | top-signoff-7 |
-| Top clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 104.1 ps from the mean; clock pin slew 133 ps at TT on 6 pins; 10 pins over the slew limit at SS, worst 361 ps | top-signoff-7 |
-| Flat timing, both levels, extracted | no violation | func setup -64.9 ps at SS (the write data into `u_bank_sw`), hold -15.9 ps at SS, +3.1 ps at TT, -6.6 ps at FF; shift setup +110.0 ps, hold -16.0 ps at SS, -37.7 ps at FF | flat-6 |
-| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 629.8 ps, 196.1 ps | flat-6 |
-| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 566 to 694 ps; outputs 520 to 534 ps | flat-6 |
-| Sensor pins, setup and hold | no violation | met at SS, TT and FF; hold +17.7 ps at FF | flat-6 |
-| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed; SLVT 4.0% of the cells | targets-6 |
-| Scan chains | 4 per bank, 4 in the spine | all 20 of the top and the 4 of the bank shifted through the routed netlists | scan-6 |
-| Four-state reset simulation | no control output unknown | none, on the routed netlists of both levels | xcheck-6 |
-| Hand-off views | every view built and read back | all 19 views of both levels and the sensor | handoff-6 |
+| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-12, top-signoff-8 |
+| Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,261 um2 | bank-signoff-12 |
+| Bank setup and hold, extracted | no violation | setup -30.2 ps at SS (`rst_n` to a write enable register; 78 endpoints); hold -6.7 ps at FF (`scan_in` to the first scan flops; 3 endpoints) | bank-signoff-12 |
+| Bank routing, DRC and LVS | clean | 5 router markers, no short (cap of 15 iterations); deck clean; LVS clean | bank-signoff-12 |
+| Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS | bank-signoff-12 |
+| Bank clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 59.6 ps from the mean (7 of 703 over); clock pin slew 30.6 ps, met; 42 pins over the slew limit at SS, worst 689 ps | bank-signoff-12 |
+| Top setup and hold, extracted, bank views | no violation | setup +0.8 ps at SS, met; func hold met at SS and TT, -3.4 ps at FF (`scan_in` to a bank pin); shift hold -5.5 ps at SS (`axi_wdata` to the AXI row words, 14 endpoints), -5.9 ps at FF; forwarded clock's output hold -7.3 ps at FF in shift | top-signoff-8 |
+| Top routing, DRC and LVS | clean | router: no violation after 13 iterations; routing check clean; deck 2 M4 spacing markers (M4.S.1); LVS clean | top-signoff-8 |
+| Top static IR drop at SS, bump map | 1.2% | 0.78% on VDD, 0.67% on VSS, 0.15% and 0.22% on the sensor's rails | top-signoff-8 |
+| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,169 um2 | top-signoff-8 |
+| Top clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 96.4 ps from the mean; clock pin slew 66.5 ps at TT on 4 pins; 14 pins over the slew limit at SS, worst 372 ps | top-signoff-8 |
+| Flat timing, both levels, extracted | no violation | func setup -65.7 ps at SS (the write data into `u_bank_sw`), hold +5.0 ps at SS, met at TT, -26.1 ps at FF; shift setup +13.8 ps, hold -5.3 ps at SS, -47.8 ps at FF | flat-7 |
+| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 640.2 ps, 220.6 ps | flat-7 |
+| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 578 to 701 ps; outputs 509 to 547 ps | flat-7 |
+| Sensor pins, setup and hold | no violation | met at SS, TT and FF; hold +144.2 ps at SS | flat-7 |
+| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed; SLVT 8.3% of the cells | targets-7 |
+| Scan chains | 4 per bank, 4 in the spine | all 20 of the top and the 4 of the bank shifted through the routed netlists | scan-7 |
+| Four-state reset simulation | no control output unknown | none in the RTL run (the netlists' run, `xcheck-gates`, is not part of `make signoff` and was not run on release-1) | xcheck-7 |
+| Hand-off views | every view built and read back | all 19 views of both levels and the sensor | handoff-7 |
 
 ## What is open
 
 Every miss of the sign-off command stands in `signoff/pending` with its
-figure, and the project's own checks have keys without a colon there.
+figure and what was tried, and the project's own checks have keys without
+a colon there.
 
-- Top setup. -27.7 ps at SS on one endpoint inside the range checkers; flat,
-  -64.9 ps on the write data broadcast into `u_bank_sw`, and the bank input
-  budgets read 566 to 694 ps against 520 ps.
-- Top hold. In func, -15.9 ps at SS on a scan hop from a write valid
-  register into an AXI row word, and -26.2 ps at FF from `scan_in` to a
-  bank's scan input pin; in shift, -8.7 ps at SS on 37 endpoints from
-  `axi_wdata`, and -25.6 ps at FF; the forwarded AXI clock's output hold
-  misses by 4.2 ps at FF in shift.
-- Bank timing. Setup -27.8 ps at SS from the port `rst_n`, whose capture
-  register's clock comes about 61 ps before the bank's mean; hold -13.0 ps
-  at FF at the `scan_in` ports, which needs delay that no threshold swap
-  gives.
-- Bank routing. 18 markers at the router's cap of 15 iterations, 19 after
-  21 (bank-route-6), and one site of cell padding left the global route
-  congested (bank-route-8t). The markers sit where repair buffers crowd
-  the channels beside the SRAMs' pin edges; 4 of them are the LVS shorts.
-- Clock tree. Flat insertion 630 ps against 595 ps and skew 196 ps
-  against 100 ps (flat-6). Port registers stand up to 49 ps (bank) and
-  104 ps (top) from their mean, and clock pins see up to 129 ps (bank) and
-  133 ps (top, the write valid registers) of slew at TT.
-- Slew. 10 pins over the limit at the top (worst 361 ps) and 22 in the
-  bank (worst 386 ps), on data nets.
+- Top DRC. Two M4 spacing markers at (226.8, 316.7) um, new in release-1,
+  where the router reports none; not yet diagnosed.
+- Top hold. -3.4 ps at FF from `scan_in` to a bank's scan input; in
+  shift, -5.5 ps at SS and -5.9 ps at FF from `axi_wdata`, and the
+  forwarded AXI clock's output hold -7.3 ps at FF.
+- Bank timing. Setup -30.2 ps at SS from the port `rst_n`, whose capture
+  register's leaf comes 62 ps before the reference register; hold -6.7 ps
+  at FF on 3 endpoints (two `scan_in` ports and `in_key[76]`), where the
+  repair after global routing stopped short (RSZ-0064).
+- Bank routing. 5 markers at the router's cap of 15 iterations, beside the
+  SRAMs' pin edges; none is a short.
+- Clock tree. Flat insertion 640 ps against 595 ps and skew 221 ps against
+  100 ps (flat-7). Port registers stand up to 60 ps (bank) and 96 ps (top)
+  from their mean. At the top the balance's mean takes in the 813 gated
+  registers, which stand after the others; the port registers sit about
+  80 ps before them. Leaving the gated registers out of the mean (the
+  scripts meant to, but their name test never matched) lost 137 ps of
+  shift hold in a probe, so the tree stays as built.
+- Flat setup and bank input budgets. The write data and key broadcasts
+  reach the far banks 58 to 181 ps over the 520 ps input budget; the
+  spare pipeline cycle (a spine station) is the next step.
+- Slew. 42 pins over the limit in the bank (worst 689 ps, a repair
+  repeater's 190 um net) and 14 at the top (worst 372 ps).
 - Levels. The banks that the top was built with do not pass their own
   sign-off.
 
@@ -117,12 +117,10 @@ bank, and the early sign-off run of each level. It takes about 20 minutes.
 
 `make signoff` builds both levels from a clean checkout to GDS, runs the
 sign-off command whole on the bank and then on the top, and runs the
-project's own checks. It has not been timed as a whole on the current
-build machine. There, the bank took 61 minutes from an empty build folder
-to its views on 10 threads (its detailed route 25 minutes, bank-route-9),
-the top's detailed route 40 minutes on 12 threads (top-route-8), and the
-sign-off runs 19 minutes for the bank on 5 workers and 31 minutes for the
-top on 9 workers; the flow's default is `NUM_CORES=4`.
+project's own checks. The bank's route runs beside the top's synthesis to
+clock tree, and the bank's sign-off run beside the top's route. From an
+empty build folder it took 201 minutes with `NUM_CORES=8 SIGNOFF_CORES=6`
+(release-1); the flow's default is `NUM_CORES=4`.
 
 | Target | What it does |
 | --- | --- |
