@@ -1100,6 +1100,17 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`release_pass`
+   * - release-top-1
+     - ``ember_pcl``
+     - b83a835
+     - ``signoff run --release`` on top-signoff-8's build: SIGNOFF FAIL (DRC, slack, clocks, electrical, levels)
+     - +0.8
+     - 0
+     - -7.3 (FF, output hold in shift)
+     - 0
+     - 2 (deck)
+     - 2,169
+     - :doc:`release_pass`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

@@ -232,5 +232,10 @@ signoff-top and own-checks).
 ``make handoff`` on the same build (handoff-7, 76 seconds) built and read
 back all 19 views of both levels and the sensor.
 
-``signoff run --release`` on the top (release-top-1) runs on the same
-build; its verdict is added here when it ends.
+``signoff run --release`` on the top (release-top-1, 39 minutes on 6
+workers, the same build) ends ``SIGNOFF FAIL ember_pcl (not signed off)``,
+with DRC, slack, clocks, electrical and levels failing; the release bars
+allow nothing open, and the figures are those of top-signoff-8.
+
+CI (``.ci/run`` on a fresh clone with an empty HOME) passed at b83a835 and
+at 3e12b55.

@@ -18,8 +18,8 @@ The design is **not signed off**, and release 1.0 is not declared. The
 release run, release-1, built both levels from a clean checkout of commit
 b83a835 with an empty build folder (`make signoff`, 201 minutes on 8
 threads) and signed them off whole; every figure below comes from it.
-`signoff run --release` on the bank (release-bank-1) ends SIGNOFF FAIL, as
-it must while items are open. Closure has not ended: several misses below
+`signoff run --release` on each level (release-bank-1, release-top-1) ends
+SIGNOFF FAIL, as it must while items are open. Closure has not ended: several misses below
 have had fewer than three attempts (see `signoff/pending` and
 [the seventh pass's record](runs/release_pass.rst)).
 
