@@ -17,6 +17,7 @@
     "rtl/pcl_axi_regs.sv",
     "rtl/pcl_sensor_if.sv",
     "rtl/pcl_sensor.sv",
+    "rtl/pcl_bank_station.sv",
     "rtl/ember_pcl.sv"
   ],
   "inc": [],

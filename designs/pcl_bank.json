@@ -36,6 +36,7 @@
       "rtl/pcl_axi_regs.sv",
       "rtl/pcl_sensor_if.sv",
       "tb/models/pcl_sensor.sv",
+      "rtl/pcl_bank_station.sv",
       "rtl/ember_pcl.sv",
       "tb/pcl_tb_pkg.sv",
       "tb/ember_pcl_tb.sv"

@@ -131,8 +131,8 @@ Result port
      - The sensor's droop flag, synchronized to ``clk_core``.
 
 Results leave in the order the keys were accepted. A key accepted at core
-edge E0 has its result driven after edge E10 so that the action stage samples
-it with ``res_valid`` high at edge E11, eleven cycles later. While
+edge E0 has its result driven after edge E11 so that the action stage samples
+it with ``res_valid`` high at edge E12, twelve cycles later. While
 ``res_valid`` is low, ``res_hit``, ``res_rule``, ``res_priority`` and
 ``res_action`` are all zero. While the core reset is asserted the whole
 result port is low, from the moment ``rst_core_n`` falls.
@@ -372,23 +372,20 @@ so on are also ``clk_axi_out`` edges.
      - Row, target and data taken from the staging registers (E1)
      -
    * - W+4
-     - AXI side sees the acknowledge and drops the request. Bank input
-       register (E2).
+     - AXI side sees the acknowledge and drops the request. Bank station
+       (E2).
      -
    * - W+5
-     - Stride table written (E3). Acknowledge dropped.
+     - Bank input register (E3). Acknowledge dropped.
      -
    * - W+6
-     -
+     - Stride table written (E4)
      - A read returns ``COMMIT_BUSY`` = 0. The readies of a held write rise.
-   * - W+7
-     - Rule-enable vector written (E5)
-     -
    * - W+8
-     -
+     - Rule-enable vector written (E6)
      - A held write, such as the next commit, is accepted at the earliest
-   * - W+9
-     - Action table written (E7)
+   * - W+10
+     - Action table written (E8)
      -
 
 A key accepted at W+1 or earlier uses the old row, and a key accepted at
@@ -537,7 +534,7 @@ Latency and throughput
    * - Figure
      - Value
    * - Key accepted to result sampled
-     - 11 core cycles
+     - 12 core cycles
    * - Keys accepted per cycle, no row write pending
      - 1
    * - Key slots taken by one row write

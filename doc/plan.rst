@@ -45,6 +45,11 @@ Hierarchy
    * - ``u_select``
      - ``pcl_select4``
      - spine
+   * - ``u_station_sw``, ``u_station_nw``, ``u_station_se``,
+       ``u_station_ne``
+     - ``pcl_bank_station``
+     - spine, one beside each bank's pins, kept through synthesis so that
+       the four copies are not merged
    * - ``u_axi``
      - ``pcl_axi_regs``
      - spine
@@ -106,7 +111,7 @@ input. Its reset is synchronous, already registered in the spine.
      - Four scan chains, stitched after placement. Tied low in the RTL.
    * - ``in_key_valid``
      - in
-     - A key for lookup (E1 register in the spine)
+     - A key for lookup (E2 register of the bank station in the spine)
    * - ``in_key[119:0]``
      - in
      - Search key ``{hit[15:0], five-tuple}``
@@ -124,7 +129,7 @@ input. Its reset is synchronous, already registered in the spine.
      - Row data
    * - ``out_valid``
      - out
-     - Result of a key (E8 register)
+     - Result of a key (E9 register)
    * - ``out_hit``
      - out
      - Some enabled rule matched
@@ -138,8 +143,8 @@ input. Its reset is synchronous, already registered in the spine.
 ``in_key_valid`` and ``in_wr_valid`` are never high in the same cycle, and
 two row writes are at least eight cycles apart. The bank therefore holds the
 write target, row and data in one clock-gated register, loaded only on a
-write, and pipes only the write valid from E3 to E6. The stride, enable and
-action writes at E3, E5 and E7 all find their own command in that register.
+write, and pipes only the write valid from E4 to E7. The stride, enable and
+action writes at E4, E6 and E8 all find their own command in that register.
 Because that register never changes at an edge where an SRAM writes, the
 bank's constraints take no hold check at the SRAMs' data pins, and the SRAM
 simulation models stop any run in which the data changes at a write edge.
@@ -158,9 +163,13 @@ hit. Data registers have no reset. The valids, the rule-enable vector,
 Pipeline
 --------
 
-A key accepted at edge E0 is sampled by the action stage at edge E11, one
-cycle inside the 12-cycle budget. The spare cycle is kept for a spine
-station that flat timing may call for.
+A key accepted at edge E0 is sampled by the action stage at edge E12, the
+last edge of the 12-cycle budget. The cycle that was spare holds the bank
+stations: the key, the range hits and the row write are registered once
+more beside each bank's pin edge (E2), because the broadcast from the centre
+of the spine took more than the banks' 520 ps input budget (flat-7). The
+bank's RTL comments and the best-of-four's register names (``e9_*``) keep
+the numbering from before the stations, one edge less than below.
 
 .. list-table::
    :header-rows: 1
@@ -172,40 +181,44 @@ station that flat timing may call for.
      - spine, south
      - key input register, or the slot flag of a row write
    * - E1
-     - spine, south
+     - spine, centre
      - range checkers, search key registered. A row write's target, row and
        data are taken from the AXI staging registers.
    * - E2
+     - spine, beside each bank's pins
+     - bank station (``u_station_sw`` and so on): key, hits, valids and the
+       row write, one copy for each bank
+   * - E3
      - bank, spine edge
      - bank input register (key, valids); the write register loads only on a
        write and holds until the next one
-   * - E3
+   * - E4
      - bank SRAMs
      - each stride table captures its key slice (key bits 6t+5 to 6t), or
        the write row
-   * - E4
+   * - E5
      - bank channels
      - partial AND of each channel's tables, registered beside the SRAMs
-   * - E5
+   * - E6
      - bank, spine edge
      - cascaded AND with the rule-enable vector; enable writes take effect
-   * - E6
+   * - E7
      - bank
      - priority encoder stage 1, 16 groups of 16
-   * - E7
+   * - E8
      - bank, action SRAM
      - stage 2 gives the index; the action table captures it or an action
        write
-   * - E8
+   * - E9
      - bank, spine edge
      - bank result register
-   * - E9
+   * - E10
      - spine, centre
      - best of four: lowest priority value among hits, ties to the lower bank
-   * - E10
+   * - E11
      - spine, north
      - result output register
-   * - E11
+   * - E12
      - action stage
      - result sampled outside the block
 
@@ -236,44 +249,47 @@ SS view exists. What is left carries the logic, the wires and the 5% OCV.
      - 71
      - 744
    * - E1 to E2
-     - south end of the spine to each bank's input register, up to about
-       300 um
+     - centre of the spine to each bank's station, up to about 190 um
      - 71
      - 744
    * - E2 to E3
+     - station to the bank's input register, across the channel
+     - 71
+     - 744
+   * - E3 to E4
      - key slices and write data to the SRAM pins, up to 300 um
      - 110
      - 705 (estimate)
-   * - E3 to E4
+   * - E4 to E5
      - SRAM read, six-input AND, channel register
      - 256
      - 559 (estimate)
-   * - E4 to E5
+   * - E5 to E6
      - cascade from the far channel across six columns (about 270 um) on
        M6, enable AND
      - 71
      - 744
-   * - E5 to E6
+   * - E6 to E7
      - lowest set bit of each group of 16
      - 71
      - 744
-   * - E6 to E7
+   * - E7 to E8
      - lowest group, index to the action SRAM address
      - 110
      - 705 (estimate)
-   * - E7 to E8
+   * - E8 to E9
      - action SRAM read to the bank result register
      - 256
      - 559 (estimate)
-   * - E8 to E9
+   * - E9 to E10
      - bank result pins to the spine centre, best of four
      - 71
      - 744
-   * - E9 to E10
+   * - E10 to E11
      - centre of the spine to the result register at the north end
      - 71
      - 744
-   * - E10 to pin
+   * - E11 to pin
      - result register to the port, 340 ps outside the block
      - 395
      - 420
@@ -291,7 +307,10 @@ centre about 100 ps more, and the key and write command reach the far
 banks' pins from the south end over about 300 um. The budgets are now
 520 ps for inputs and 560 ps for outputs, which leaves the bank 295 ps
 from an input pin to its input register and 255 ps from its result
-register to an output pin; both registers stand at the spine edge.
+register to an output pin; both registers stand at the spine edge. Flat
+timing of the routed design with the broadcast registers at the centre
+(flat-7) still read the inputs 578 to 701 ps after the banks' clock mean,
+so the stations now launch every input from beside the bank's pins.
 
 Sizes
 -----
@@ -712,7 +731,8 @@ Budgets
    * - Figure
      - Budget
    * - latency
-     - 11 cycles, at most 12; the workload run prints ``FIGURE latency_cycles N``
+     - at most 12 cycles (12 with the bank stations); the workload run prints
+       ``FIGURE latency_cycles N``
    * - throughput
      - one key per cycle with no row write pending; the workload run prints
        ``FIGURE keys_per_cycle X`` over its measured window
@@ -737,7 +757,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit c3dd035, whose change to the best-of-four
-compare let Icarus compile it. The first routed pass of both levels calls
-for no RTL change: its misses are in placement, routing, the clock trees and
-the budgets. After the freeze, an RTL change needs a reason from a report, a
-review or a failing test.
+compare let Icarus compile it. After the freeze, an RTL change needs a
+reason from a report, a review or a failing test. One change has been made
+since: the bank stations in the spare pipeline cycle, for the bank input
+budgets and the flat setup miss of flat-7. The latency is now 12 cycles.

@@ -317,18 +317,98 @@ module ember_pcl #(
 
   assign bank_key = {search_hit, search_key};
 
+  // Bank stations
+  // The key and the row writes are registered once more beside each bank's
+  // pin edge, in the spare cycle of the pipeline. From the centre of the
+  // spine to the far banks' pins the broadcast took more than the banks'
+  // 520 ps input budget (flat timing at the slow corner).
+  logic [3:0]          station_key_valid;
+  logic [3:0][119:0]   station_key;
+  logic [3:0]          station_write_valid;
+  logic [3:0][4:0]     station_write_target;
+  logic [3:0][7:0]     station_write_row;
+  logic [3:0][255:0]   station_write_data;
+
+  pcl_bank_station u_station_sw (
+    .clk               (clk_core),
+    .rst_n             (core_reset_n),
+    .key_valid         (search_valid),
+    .key               (bank_key),
+    .write_valid       (write_valid[0]),
+    .write_target      (write_target),
+    .write_row         (write_row),
+    .write_data        (write_data),
+    .bank_key_valid    (station_key_valid[0]),
+    .bank_key          (station_key[0]),
+    .bank_write_valid  (station_write_valid[0]),
+    .bank_write_target (station_write_target[0]),
+    .bank_write_row    (station_write_row[0]),
+    .bank_write_data   (station_write_data[0])
+  );
+
+  pcl_bank_station u_station_nw (
+    .clk               (clk_core),
+    .rst_n             (core_reset_n),
+    .key_valid         (search_valid),
+    .key               (bank_key),
+    .write_valid       (write_valid[1]),
+    .write_target      (write_target),
+    .write_row         (write_row),
+    .write_data        (write_data),
+    .bank_key_valid    (station_key_valid[1]),
+    .bank_key          (station_key[1]),
+    .bank_write_valid  (station_write_valid[1]),
+    .bank_write_target (station_write_target[1]),
+    .bank_write_row    (station_write_row[1]),
+    .bank_write_data   (station_write_data[1])
+  );
+
+  pcl_bank_station u_station_se (
+    .clk               (clk_core),
+    .rst_n             (core_reset_n),
+    .key_valid         (search_valid),
+    .key               (bank_key),
+    .write_valid       (write_valid[2]),
+    .write_target      (write_target),
+    .write_row         (write_row),
+    .write_data        (write_data),
+    .bank_key_valid    (station_key_valid[2]),
+    .bank_key          (station_key[2]),
+    .bank_write_valid  (station_write_valid[2]),
+    .bank_write_target (station_write_target[2]),
+    .bank_write_row    (station_write_row[2]),
+    .bank_write_data   (station_write_data[2])
+  );
+
+  pcl_bank_station u_station_ne (
+    .clk               (clk_core),
+    .rst_n             (core_reset_n),
+    .key_valid         (search_valid),
+    .key               (bank_key),
+    .write_valid       (write_valid[3]),
+    .write_target      (write_target),
+    .write_row         (write_row),
+    .write_data        (write_data),
+    .bank_key_valid    (station_key_valid[3]),
+    .bank_key          (station_key[3]),
+    .bank_write_valid  (station_write_valid[3]),
+    .bank_write_target (station_write_target[3]),
+    .bank_write_row    (station_write_row[3]),
+    .bank_write_data   (station_write_data[3])
+  );
+
   pcl_bank u_bank_sw (
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
     .scan_in      (scan_in[3:0]),
     .scan_out     (scan_out[3:0]),
-    .in_key_valid (search_valid),
-    .in_key       (bank_key),
-    .in_wr_valid  (write_valid[0]),
-    .in_wr_target (write_target),
-    .in_wr_row    (write_row),
-    .in_wr_data   (write_data),
+    .in_key_valid (station_key_valid[0]),
+    .in_key       (station_key[0]),
+    .in_wr_valid  (station_write_valid[0]),
+    .in_wr_target (station_write_target[0]),
+    .in_wr_row    (station_write_row[0]),
+    .in_wr_data   (station_write_data[0]),
     .out_valid    (bank_valid[0]),
     .out_hit      (bank_hit[0]),
     .out_index    (bank_index[0]),
@@ -342,12 +422,12 @@ module ember_pcl #(
     .scan_en      (scan_en),
     .scan_in      (scan_in[7:4]),
     .scan_out     (scan_out[7:4]),
-    .in_key_valid (search_valid),
-    .in_key       (bank_key),
-    .in_wr_valid  (write_valid[1]),
-    .in_wr_target (write_target),
-    .in_wr_row    (write_row),
-    .in_wr_data   (write_data),
+    .in_key_valid (station_key_valid[1]),
+    .in_key       (station_key[1]),
+    .in_wr_valid  (station_write_valid[1]),
+    .in_wr_target (station_write_target[1]),
+    .in_wr_row    (station_write_row[1]),
+    .in_wr_data   (station_write_data[1]),
     .out_valid    (bank_valid[1]),
     .out_hit      (bank_hit[1]),
     .out_index    (bank_index[1]),
@@ -361,12 +441,12 @@ module ember_pcl #(
     .scan_en      (scan_en),
     .scan_in      (scan_in[11:8]),
     .scan_out     (scan_out[11:8]),
-    .in_key_valid (search_valid),
-    .in_key       (bank_key),
-    .in_wr_valid  (write_valid[2]),
-    .in_wr_target (write_target),
-    .in_wr_row    (write_row),
-    .in_wr_data   (write_data),
+    .in_key_valid (station_key_valid[2]),
+    .in_key       (station_key[2]),
+    .in_wr_valid  (station_write_valid[2]),
+    .in_wr_target (station_write_target[2]),
+    .in_wr_row    (station_write_row[2]),
+    .in_wr_data   (station_write_data[2]),
     .out_valid    (bank_valid[2]),
     .out_hit      (bank_hit[2]),
     .out_index    (bank_index[2]),
@@ -380,12 +460,12 @@ module ember_pcl #(
     .scan_en      (scan_en),
     .scan_in      (scan_in[15:12]),
     .scan_out     (scan_out[15:12]),
-    .in_key_valid (search_valid),
-    .in_key       (bank_key),
-    .in_wr_valid  (write_valid[3]),
-    .in_wr_target (write_target),
-    .in_wr_row    (write_row),
-    .in_wr_data   (write_data),
+    .in_key_valid (station_key_valid[3]),
+    .in_key       (station_key[3]),
+    .in_wr_valid  (station_write_valid[3]),
+    .in_wr_target (station_write_target[3]),
+    .in_wr_row    (station_write_row[3]),
+    .in_wr_data   (station_write_data[3]),
     .out_valid    (bank_valid[3]),
     .out_hit      (bank_hit[3]),
     .out_index    (bank_index[3]),

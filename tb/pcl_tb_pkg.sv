@@ -8,7 +8,7 @@ package pcl_tb_pkg;
   localparam int ROWS = 64;
   localparam int RULES = 256;
   localparam int CHECKERS = 16;
-  localparam int LATENCY = 11;
+  localparam int LATENCY = 12;
   localparam int CANDIDATES = 6;
 
   // Register map

@@ -9,6 +9,7 @@ export PLATFORM        = asap7
 
 export VERILOG_FILES = rtl/ember_pcl.sv \
                        rtl/pcl_key_ingress.sv \
+                       rtl/pcl_bank_station.sv \
                        rtl/pcl_range_check.sv \
                        rtl/pcl_select4.sv \
                        rtl/pcl_axi_regs.sv \
@@ -45,6 +46,13 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/pcl_bank_ff.lib view
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_BLACKBOXES       = pcl_bank pcl_sensor
 export ABC_CLOCK_PERIOD_IN_PS = 840
+
+# The four bank stations keep their own hierarchy, because they are copies
+# of one register bank and flattened synthesis merges them into one.
+export SYNTH_KEEP_MODULES = pcl_bank_station$$ember_pcl.u_station_sw \
+                            pcl_bank_station$$ember_pcl.u_station_nw \
+                            pcl_bank_station$$ember_pcl.u_station_se \
+                            pcl_bank_station$$ember_pcl.u_station_ne
 
 # Floorplan
 # Width: two banks (356.4 um), two 12 um channels and a 50 um spine, rounded
