@@ -479,8 +479,30 @@ dict for {mux clock} $tap_groups {
   $tap disconnect
   $tap connect $best
   estimate_parasitics -placement
-  puts [format "top_clock_balance: %s A1 from %s to %s (%d nets within 80 um), %d registers in shift at %.1f ps before, %.1f ps after, core registers at %.1f ps" \
-    $mux [$original getName] [$best getName] [expr {[llength $candidates] - 1}] [llength $pins] \
+
+  # Pad an early tap
+  # The nets within reach can leave the registers well before the mean: on
+  # the tree with the bank stations the AXI registers came 51 ps early in
+  # shift, and clk_axi_out then missed its output hold by 63.6 ps after the
+  # shift-mode hold stage. Buffers between the tap and A1 bring the group
+  # to within 12 ps of the mean.
+  set padding 0
+  while {$padding < 8 && [top_shift_mean $pins] < $core_mean - 12.0} {
+    set name shift_tap_${clock}_$padding
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] $name]
+    set padded [odb::dbNet_create $block ${name}_net]
+    set source [$tap getNet]
+    $tap disconnect
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $padded
+    $tap connect $padded
+    $buffer setLocation [expr {int($mux_x)}] [expr {int($mux_y)}]
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    incr padding
+  }
+  puts [format "top_clock_balance: %s A1 from %s to %s (%d nets within 80 um) and %d buffers, %d registers in shift at %.1f ps before, %.1f ps after, core registers at %.1f ps" \
+    $mux [$original getName] [$best getName] [expr {[llength $candidates] - 1}] $padding [llength $pins] \
     $before [top_shift_mean $pins] $core_mean]
 }
 set_case_analysis 0 [get_ports test_mode]

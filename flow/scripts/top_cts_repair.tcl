@@ -210,6 +210,56 @@ foreach inst [$block getInsts] {
   set pins [top_gated_pins $inst]
   dict set spine_gates $inst $pins
 }
+
+# Take out the small gated groups' own trees
+# The tree builder gave each range checker's gate of 8 registers two levels
+# of buffers, about 55 ps, which put those groups after every tap within
+# reach. A gate with at most 16 registers drives them itself.
+set flattened 0
+dict for {gate pins} $spine_gates {
+  if {[llength $pins] == 0 || [llength $pins] > 16} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set buffers {}
+  set sinks {}
+  set pending [list $gated_net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getInst] eq $gate} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend buffers $inst
+        lappend pending [[$inst findITerm Y] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  if {[llength $buffers] == 0} {
+    continue
+  }
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $gated_net
+  }
+  set outputs {}
+  foreach buffer $buffers {
+    lappend outputs [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+  }
+  foreach output $outputs {
+    if {[llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
+  incr flattened
+}
+estimate_parasitics -placement
+puts "top_cts: $flattened small gated groups driven by their gates alone"
 # The mean takes in the gated groups' registers. The database escapes the
 # brackets of a bus bit's name (write_data\[209\]) and the timer does not,
 # so the earlier test of each pin against the gated list matched none of the
@@ -246,6 +296,12 @@ foreach net $taps {
     }
   }
 }
+# The gate's own wire counts, at about 0.0077 ps per um squared: with taps
+# up to 100 um away and only the tap's arrival compared, a range checker's
+# gate took its clock 77 ps after its tap with 234 ps of slew, and its
+# group came 160 ps after the core mean (global route with the bank
+# stations).
+set tap_wire 0.0077
 set tap_loads {}
 set moved 0
 dict for {gate pins} $spine_gates {
@@ -259,11 +315,11 @@ dict for {gate pins} $spine_gates {
   set best ""
   dict for {name entry} $tap_arrivals {
     lassign $entry net arrival tap_x tap_y
-    if {abs($tap_x - $gate_x) + abs($tap_y - $gate_y) > 100000
-        || ([dict exists $tap_loads $name] && [dict get $tap_loads $name] >= 6)} {
+    set distance [expr {(abs($tap_x - $gate_x) + abs($tap_y - $gate_y)) / 1000.0}]
+    if {$distance > 100.0 || ([dict exists $tap_loads $name] && [dict get $tap_loads $name] >= 6)} {
       continue
     }
-    set error [expr {abs($arrival - $wanted)}]
+    set error [expr {abs($arrival + $tap_wire * $distance * $distance - $wanted)}]
     if {$best eq "" || $error < $best_error} {
       set best $net
       set best_error $error

@@ -157,5 +157,146 @@ spread $block $select_stage [expr {$centre + 8 * $um}] [expr {$centre + 24 * $um
 spread $block $results [expr {$core_top - 14 * $um}] [expr {$core_top - 2 * $um}] \
   $spine_left $spine_right results
 
+# Put each bank station register beside the bank pin that it drives
+# Wire length alone leaves them anywhere between the broadcast band and the
+# pin, which gives the station's short cycle part of the long wire.
+set station_count 0
+foreach inst [$block getInsts] {
+  if {![string match {u_station_*} [$inst getName]] || ![is_register $inst]} {
+    continue
+  }
+  set pin_box ""
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  # Follow the inverter that each QN-only scan flop drives
+  while {[llength $pending] && $pin_box eq ""} {
+    set pending [lassign $pending net]
+    foreach load [$net getITerms] {
+      set owner [$load getInst]
+      if {![$load isInputSignal]} {
+        continue
+      }
+      if {[$owner isBlock]} {
+        set pin_box [$load getBBox]
+      } elseif {[regexp {^(INV|BUF)} [[$owner getMaster] getName]]} {
+        foreach output [$owner getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend pending [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  if {$pin_box eq ""} {
+    error "top_global_place: [$inst getName] drives no bank pin"
+  }
+  set width [[$inst getMaster] getWidth]
+  if {[$pin_box xMax] <= $spine_left} {
+    set x $spine_left
+  } else {
+    set x [expr {$spine_right - $width}]
+  }
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $inst setLocation $x [expr {max($core_bottom, min($y, $core_top - [[$inst getMaster] getHeight]))}]
+  incr station_count
+}
+puts "top_global_place: $station_count station registers beside their bank pins"
+
+# Shift enable tree
+# Repair buffered scan_en as one chain along the spine, about 30 buffers
+# deep, and its path to the result registers took 3.5 ns at the slow corner
+# (global route, with the bank stations' 1,564 more loads), against the 3 ns
+# that the shift mode leaves it. The tree is built here instead, in levels of
+# buffers placed at the centre of the loads that each drives, the loads
+# taken in order along the spine.
+set enable_port [$block findBTerm scan_en]
+set enable_root [$enable_port getNet]
+set enable_loads {}
+set enable_buffers {}
+set pending [list $enable_root]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set owner [$iterm getInst]
+    if {![$owner isBlock] && [string match BUF* [[$owner getMaster] getName]]} {
+      lappend enable_buffers $owner
+      lappend pending [[$owner findITerm Y] getNet]
+    } else {
+      lappend enable_loads $iterm
+    }
+  }
+}
+# Keep the port's own input buffer and take out the rest
+set enable_driver ""
+foreach buffer $enable_buffers {
+  if {[[[$buffer findITerm A] getNet] getName] eq [$enable_root getName] && $enable_driver eq ""} {
+    set enable_driver $buffer
+  } else {
+    set output [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+  }
+}
+if {$enable_driver ne ""} {
+  set enable_source [[$enable_driver findITerm Y] getNet]
+} else {
+  set enable_source $enable_root
+}
+foreach iterm $enable_loads {
+  $iterm disconnect
+}
+
+# Build the levels from the loads up
+set db [ord::get_db]
+set level 0
+set nodes {}
+foreach iterm $enable_loads {
+  lassign [$iterm getAvgXY] found x y
+  lappend nodes [list $iterm $x $y]
+}
+set level_sizes {24 10 6}
+set level_masters {BUFx4f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+while {[llength $nodes] > 1 && $level < [llength $level_sizes]} {
+  set size [lindex $level_sizes $level]
+  set master [$db findMaster [lindex $level_masters $level]]
+  set nodes [lsort -integer -index 2 $nodes]
+  set next {}
+  for {set first 0} {$first < [llength $nodes]} {incr first $size} {
+    set group [lrange $nodes $first [expr {$first + $size - 1}]]
+    set name scan_enable_tree_${level}_[llength $next]
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm Y] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach node $group {
+      lassign $node iterm x y
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $group]}]
+    set y [expr {$sum_y / [llength $group]}]
+    set x [expr {max($spine_left, min($x, $spine_right - [$master getWidth]))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    lappend next [list [$buffer findITerm A] $x $y]
+  }
+  puts "top_global_place: scan_en level $level, [llength $nodes] loads on [llength $next] [$master getName]"
+  set nodes $next
+  incr level
+}
+foreach node $nodes {
+  [lindex $node 0] connect $enable_source
+}
+puts "top_global_place: scan_en tree of $level levels, [llength $enable_loads] loads, [llength $nodes] roots"
+
 # Stitch the scan chains
 source flow/scripts/scan_stitch.tcl
