@@ -253,6 +253,136 @@ if {$stage} {
 }
 report_clock_min_period
 
+# Move port registers nearer the mean
+# Sign-off holds every register on a port path within 42 ps of the clock
+# mean that the port budgets count from. The tree builder's leaves left
+# wr_valid_e3 60 ps after it and enable_q[255], behind rst_n, 62 ps before
+# it (bank-signoff-12). Each ungated port register farther than that from the
+# mean moves to the leaf net within 40 um whose registers' mean arrival is
+# nearest the clock mean, at most four moved onto one leaf.
+# The step runs only with BANK_PORT_REGISTER_MOVE set (ps from the mean).
+# Tried with 25 ps (bank-route-10, bank-signoff-13), it took the farthest
+# port register from 50 to 40 ps on placement wires, but setup at global
+# route fell from -53.6 to -65.7 ps and the routed bank had an LVS short.
+if {[info exists ::env(BANK_PORT_REGISTER_MOVE)]} {
+  set clock_total 0.0
+  set clock_pins [sta::all_registers -clock_pins]
+  foreach pin $clock_pins {
+    set clock_total [expr {$clock_total + [get_property $pin arrival_max_rise]}]
+  }
+  set clock_mean [expr {$clock_total / max([llength $clock_pins], 1)}]
+  proc bank_is_register {inst} {
+    return [regexp {DFF|^SDF} [[$inst getMaster] getName]]
+  }
+  set port_registers {}
+  set seen [dict create]
+  set pending {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^(rst_n|in_)} [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [$inst isBlock] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[bank_is_register $inst]} {
+        lappend port_registers [$inst getName]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  set pending {}
+  foreach bterm [$block getBTerms] {
+    if {[string match out_* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+      lappend pending [$bterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isOutputSignal] || [$inst isBlock] || [dict exists $seen [$inst getName]]} {
+        continue
+      }
+      dict set seen [$inst getName] 1
+      if {[bank_is_register $inst]} {
+        lappend port_registers [$inst getName]
+        continue
+      }
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend pending [$input getNet]
+        }
+      }
+    }
+  }
+  set port_registers [lsort -unique $port_registers]
+  set leaf_arrival {}
+  foreach net $pure_leaves {
+    dict set leaf_arrival [$net getName] [list $net [bank_mean_latency [list $net]]]
+  }
+  set leaf_moves {}
+  set moved 0
+  set worst_before 0.0
+  foreach name $port_registers {
+    set inst [$block findInst $name]
+    set clock [$inst findITerm CLK]
+    if {![dict exists $leaf_arrival [[$clock getNet] getName]]} {
+      continue
+    }
+    set arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    set error [expr {abs($arrival - $clock_mean)}]
+    set worst_before [expr {max($worst_before, $error)}]
+    if {$error <= $::env(BANK_PORT_REGISTER_MOVE)} {
+      continue
+    }
+    lassign [$clock getAvgXY] found x y
+    set best ""
+    set best_error $error
+    dict for {leaf entry} $leaf_arrival {
+      lassign $entry net leaf_mean
+      set driver [bank_net_driver $net]
+      if {$driver eq "" || ([dict exists $leaf_moves $leaf] && [dict get $leaf_moves $leaf] >= 4)} {
+        continue
+      }
+      lassign [$driver getLocation] dx dy
+      if {abs($dx - $x) + abs($dy - $y) > 40000} {
+        continue
+      }
+      set leaf_error [expr {abs($leaf_mean - $clock_mean)}]
+      if {$leaf_error < $best_error - 10.0} {
+        set best $net
+        set best_error $leaf_error
+      }
+    }
+    if {$best ne ""} {
+      $clock disconnect
+      $clock connect $best
+      dict incr leaf_moves [$best getName]
+      incr moved
+    }
+  }
+  estimate_parasitics -placement
+  set worst_after 0.0
+  foreach name $port_registers {
+    set pin [get_pins $name/CLK]
+    set worst_after [expr {max($worst_after, abs([get_property $pin arrival_max_rise] - $clock_mean))}]
+  }
+  puts [format "bank_cts: %d port registers, %d moved to leaves nearer the mean %.1f ps, farthest %.1f ps before and %.1f ps after" \
+    [llength $port_registers] $moved $clock_mean $worst_before $worst_after]
+}
+
 # Clock buffers over the straps
 source flow/scripts/bank_clock_straps.tcl
 bank_clock_buffers_to_straps $block 5400
