@@ -47,7 +47,7 @@ Faults in the plan
        against the boundary registers' 512.4 ps (top-signoff-5). In
        shift, the test clock muxes now tap the core tree where the AXI and
        sensor registers meet the core mean (top-route-8). Flat insertion
-       is 640.2 ps at a table SRAM of ``u_bank_nw``, over 595 ps (flat-7,
+       is 635.7 ps at a table SRAM of ``u_bank_nw``, over 595 ps (flat-8,
        open).
    * - R7
      - A 1.4% top share of the 2% IR budget is short of the 1.67% that the
@@ -60,8 +60,9 @@ Faults in the plan
      - IR runs of each level: the bank dropped 1.87% with M5 straps
        5.4 um apart (bank-signoff-3) and 0.46% on VDD and 0.45% on VSS with
        them 2.7 um apart (bank-signoff-4, and again in bank-signoff-12),
-       within 0.8%; the top drops 0.78% on VDD, 0.67% on VSS and 0.15% and
-       0.22% on the sensor's rails, within 1.2% (top-signoff-8).
+       within 0.8%; the top drops 1.09% on VDD, 0.69% on VSS and 0.15% and
+       0.22% on the sensor's rails, within 1.2% (top-signoff-9; 0.78% on
+       VDD in top-signoff-8, before the bank stations).
 
 Cases from a second reading
 ---------------------------

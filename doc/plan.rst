@@ -5,7 +5,7 @@ Ember-PCL is the ingress ACL classifier of one 800G switch pipeline, built in
 ASAP7 at 1.19 GHz (0.840 ns). It takes one 104-bit IPv4 five-tuple per core
 cycle from the parser, adds 16 hit bits from port-range checkers, looks the
 120-bit search key up in four banks of 256 rules and hands the winning rule's
-action and priority to the action stage eleven cycles later. Each bank holds
+action and priority to the action stage twelve cycles later. Each bank holds
 its rules as stride bit-vector tables: twenty 64x256 SRAMs, each indexed by
 six key bits and returning the rules that accept that slice. The twenty
 vectors are ANDed, a priority encoder picks the lowest matching rule, and a
@@ -372,9 +372,10 @@ Floorplan
      - south end (y 1 to 7 um): E0 key registers; above them (y 9 to
        49 um): range checkers at 20%; centre (y 171 to 191 um): E1 key,
        hit and row write broadcast registers around the sensor; just north
-       (y 193 to 209 um): best of four and its E9 registers; north end:
-       AXI slave, register file, result registers (y 355 to 367 um) and
-       the droop flag register
+       (y 193 to 209 um): best of four and its E10 registers (``e9_*``);
+       north end: AXI slave, register file, result registers (y 355 to
+       367 um) and the droop flag register; along both edges, beside each
+       bank's pins: the E2 bank stations
    * - channels
      - 12 um to the spine, 11.88 um between north and south banks
      - no rows, wires only
@@ -502,9 +503,11 @@ to leave the gated groups out of the mean but never did; a run that left
 them out could not tap the gates early enough and lost 137 ps of shift
 hold, so the mean stays as built. Each register more than 60 um from its
 leaf buffer moves to the nearest leaf of the core tree in the same stage.
-Flat insertion is 640.2 ps, over the 595 ps limit, at a table SRAM of
-``u_bank_nw``, with 220.6 ps of skew (flat-7). The skew limit is 100 ps
-flat across both levels.
+Each range checker's clock gate drives its 8 registers without a tree of
+their own, and a gate's tap is chosen with its wire counted. Flat insertion
+is 635.7 ps, over the 595 ps limit, at a table SRAM of ``u_bank_nw``, with
+184.5 ps of skew (flat-8; 640.2 ps and 220.6 ps in flat-7). The skew limit
+is 100 ps flat across both levels.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~
@@ -523,22 +526,22 @@ the ``clk_core`` port, with the figures of the last routed pass.
      - Last routed pass
    * - port to each bank's clock pin (trunk, repeaters, delay buffers)
      - 200 ps
-     - 229.1 to 258.0 ps (flat-7, at the first buffers behind the pin)
+     - 225.2 to 253.5 ps (flat-8, at the first buffers behind the pin)
    * - bank pin to the bank's registers' mean
      - 345 ps
-     - 266.6 to 273.5 ps flat (flat-7); 330.9 ps in the release-1
+     - 267.1 to 273.9 ps flat (flat-8); 330.9 ps in the release-1
        bank's own views
    * - bank registers' mean
      - 545 ps
-     - 502.3 to 524.6 ps over the four banks (flat-7)
+     - 499.1 to 520.6 ps over the four banks (flat-8)
    * - window for every register, gated group, SRAM and port register
      - 495 to 595 ps
-     - 419.7 ps (best-of-four default action registers) to 640.2 ps (a
-       table SRAM of ``u_bank_nw``) (flat-7)
+     - 451.2 ps (a table SRAM of ``u_bank_se``) to 635.7 ps (a table SRAM
+       of ``u_bank_nw``) (flat-8)
 
 The window is the bank mean plus 50 ps and minus 50 ps, which gives 100 ps
 of skew at most and leaves 50 ps between the bank mean and the 595 ps
-limit. The best-of-four's E9 registers take their clock late on purpose,
+limit. The best-of-four's capture registers (``e9_*``) take their clock late on purpose,
 near the top of the window: they capture the banks' result pins, and
 their own outputs have more than 240 ps of setup slack (top-signoff-4).
 The clock balance hangs them on a chain of BUFx4 buffers below their leaf

@@ -1111,6 +1111,138 @@ diagnosis and the fix.
      - 2 (deck)
      - 2,169
      - :doc:`release_pass`
+   * - top-grt-s1
+     - ``ember_pcl``
+     - 0a39bc5
+     - global route, stations only; stopped
+     - -102.1 (grt, u_range.hit[4]); shift -151.3 at scan_en
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - :doc:`station_pass`
+   * - top-grt-s2
+     - ``ember_pcl``
+     - 50604ff, in part
+     - clock tree; scan_en tree, gate taps within 60 um; stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`station_pass`
+   * - top-grt-s3
+     - ``ember_pcl``
+     - 50604ff, in part
+     - global route repair; flattened gated groups; stopped
+     - +1.3 (grt)
+     - \-
+     - -63.6 (shift, placement wires, clk_axi_out)
+     - 0
+     - \-
+     - \-
+     - :doc:`station_pass`
+   * - top-route-9
+     - ``ember_pcl``
+     - 50604ff
+     - final; router 9,259 ... 0 in 9 iterations; ECO 146 swaps
+     - -67.8 before the ECO, +1.6 after (in its session)
+     - -330.6 before the ECO
+     - +7.5 (FF, grt)
+     - 0
+     - 0 (router)
+     - 2,939
+     - :doc:`station_pass`
+   * - top-signoff-9
+     - ``ember_pcl``
+     - 50604ff
+     - ``signoff run`` whole: SIGNOFF OPEN (DRC, slack, clocks, electrical, levels)
+     - +1.6
+     - 0
+     - -29.5 (FF), -20.9 (shift, SS)
+     - 0
+     - 2 (deck, the bank's)
+     - 2,939
+     - :doc:`station_pass`
+   * - flat-8
+     - both
+     - 50604ff
+     - flat timing on top-signoff-9 and bank-signoff-12; bank port budgets met
+     - -17.3
+     - -33.3
+     - -2.3 (SS), -34.9 (FF); shift -6.9 (SS), -34.9 (FF)
+     - \-
+     - \-
+     - \-
+     - :doc:`station_pass`
+   * - targets-8
+     - both
+     - 50604ff
+     - layout targets on top-route-9: PASS (SLVT 7.8%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`station_pass`
+   * - scan-8
+     - ``ember_pcl``
+     - 50604ff
+     - scan shift through the 20 chains of top-route-9: PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`station_pass`
+   * - bank-route-10
+     - ``pcl_bank``
+     - dd7a27c, BANK_PORT_REGISTER_MOVE=25
+     - final, 4 threads; router 16,884 ... 3 in 16 iterations
+     - -65.7 (grt); -92.7 before the ECO, -43.7 after (in its session)
+     - -5,753.7 (grt)
+     - -30.2 (FF, grt, flow constraints)
+     - 0
+     - 3 (router)
+     - \-
+     - :doc:`station_pass`
+   * - bank-signoff-13
+     - ``pcl_bank``
+     - dd7a27c, BANK_PORT_REGISTER_MOVE=25
+     - ``signoff run`` whole on bank-route-10: SIGNOFF FAIL (LVS short, VDD to net7966)
+     - -43.7
+     - -1,498
+     - -5.1 (FF)
+     - 0
+     - 0 (deck); 3 (router); 1 LVS short
+     - 2,262
+     - :doc:`station_pass`
+   * - bank-eco-x1
+     - ``pcl_bank``
+     - probe on release-1's bank
+     - inserted repeater and 4 hold buffers, one incremental router pass
+     - -30.2
+     - \-
+     - +0.3 (FF)
+     - \-
+     - 299 (router)
+     - \-
+     - :doc:`station_pass`
+   * - bank-eco-x2
+     - ``pcl_bank``
+     - probe on release-1's bank
+     - inserted repeater and 2 hold buffers, incremental pass and 3 repair passes
+     - -30.2
+     - -942.4
+     - -0.5 (FF)
+     - \-
+     - 3 (router)
+     - \-
+     - :doc:`station_pass`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

@@ -1,19 +1,19 @@
 name,figure,value
 ember_pcl,bench_keys_per_cycle,1
-ember_pcl,bench_latency_cycles,11
-ember_pcl,cell_area_um2,2169.23
+ember_pcl,bench_latency_cycles,12
+ember_pcl,cell_area_um2,2939.2
 ember_pcl,core_area_um2,289755
 ember_pcl,die_area_um2,292255
-ember_pcl,excepted_endpoints,110
+ember_pcl,excepted_endpoints,90
 ember_pcl,exceptions,14
-ember_pcl,hold_slack_ns,-0.007286
+ember_pcl,hold_slack_ns,-0.029525
 ember_pcl,max_delays_ns,0.84
 ember_pcl,period_ns,0.84
-ember_pcl,power_mw,640.374
-ember_pcl,setup_slack_ns,0.000812
-ember_pcl,synth_cells,7196
-ember_pcl,timed_endpoints,9973
-ember_pcl,wire_length_um,491403
+ember_pcl,power_mw,644.333
+ember_pcl,setup_slack_ns,0.001565
+ember_pcl,synth_cells,10295
+ember_pcl,timed_endpoints,16229
+ember_pcl,wire_length_um,533291
 pcl_bank,bench_keys_per_cycle,1
 pcl_bank,bench_latency_cycles,11
 pcl_bank,cell_area_um2,2261.14

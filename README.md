@@ -7,69 +7,75 @@ key up in four banks of 256 rules held as stride bit-vector tables. Each bank
 is a hardened partition (`pcl_bank`) with twenty 64x256 table SRAMs and one
 256x32 action SRAM. The top (`ember_pcl`) is the spine between the banks: key
 ingress, range checkers, best of four, the AXI4-Lite register file and the
-thermal and droop sensor interface. A result leaves 11 cycles after its key.
+thermal and droop sensor interface. A result leaves 12 cycles after its key.
 
 ![Routed top: four banks around the spine, M2 to M7](doc/images/ember_pcl_routed.png)
 
-The routed top above is drawn from its GDS (top-signoff-8, release-1), with
-the four routed banks of bank-signoff-12 merged in.
+The routed top above is drawn from its GDS (top-route-9, signed off as
+top-signoff-9), with the four routed banks of bank-signoff-12 merged in.
 
-The design is **not signed off**, and release 1.0 is not declared. The
-release run, release-1, built both levels from a clean checkout of commit
-b83a835 with an empty build folder (`make signoff`, 201 minutes on 8
-threads) and signed them off whole; every figure below comes from it.
-`signoff run --release` on each level (release-bank-1, release-top-1) ends
-SIGNOFF FAIL, as it must while items are open. Closure has not ended: several misses below
-have had fewer than three attempts (see `signoff/pending` and
-[the seventh pass's record](runs/release_pass.rst)).
+The design is **not signed off**, and release 1.0 is not declared.
+Closure has not ended: several misses below have had fewer than three
+attempts (see `signoff/pending`).
 
-Against the earlier pass, release-1 brings: at the top, setup met
-(-27.7 ps before), functional hold met at SS and TT and -3.4 ps at FF
-(-26.2 ps), clock pin slew 66.5 ps (133 ps); in the bank, LVS clean (4
-shorts before), 5 router markers (18), clock pin slew met (129 ps), hold
--6.7 ps at FF (-13.0 ps). Worse: the bank's pins over the slew limit (42,
-worst 689 ps, against 22), the bank's port register skew (59.6 ps against
-48.7 ps), and 2 M4 spacing markers in the top's deck run. Closed at both
-levels: function, coverage, mutants, equivalence, gate-level simulation,
-static drop, and LVS; DRC in the bank, routing at the top; the top's
-setup.
+The last release run, release-1, built both levels from a clean checkout of
+commit b83a835 with an empty build folder (`make signoff`, 201 minutes on 8
+threads). Since then the spare pipeline cycle holds a station register
+beside each bank's pins (commit 0a39bc5, latency 12), and the top was
+rebuilt from synthesis on release-1's bank with a planned `scan_en` tree and
+new clock gate taps (commit 50604ff, top-route-9, signed off whole as
+top-signoff-9, flat timing flat-8). Against release-1 that brings: every
+bank input inside its 520 ps budget in all four placements (578 to 701 ps
+before), flat setup -17.3 ps (-65.7 ps), flat skew 184.5 ps (220.6 ps),
+the top's port register skew 46.3 ps (96.4 ps) and 7 pins over the slew
+limit (14). Worse: hold at FF, -29.5 ps on the stations' paths into the
+banks, shift hold at the AXI ports (-20.9 ps at SS against -5.5 ps), and
+clock pin slew at TT on the range checkers' registers (76.9 ps on 276 pins
+against 66.5 ps on 4). The top's two DRC markers are the bank's own M4
+spacing fault, drawn through one bank copy. See
+[the eighth pass's record](runs/station_pass.rst).
 
-The RTL is frozen at commit c3dd035 (the last RTL change, in the best-of-four
-compare). After it, an RTL change needs a reason from a report, a review or a
-failing test. No RTL changed in this pass.
+Closed at both levels: function, coverage, mutants, equivalence, gate-level
+simulation, static drop and LVS; routing at the top; the top's setup; the
+bank port budgets.
+
+The RTL was frozen at commit c3dd035. The one change since, the bank
+stations, has its reason from flat-7 in its commit message.
 
 ## Targets and results
 
-Figures come from release-1 at commit b83a835 (bank-signoff-12,
-top-signoff-8 and the own checks flat-7, targets-7, scan-7 and xcheck-7
-inside it), listed in [runs/index.rst](runs/index.rst) with the record
-[runs/release_pass.rst](runs/release_pass.rst). The function checks are
-from the same runs; line and branch coverage from function-3 (commit
-bcaddbc). The hand-off views are from handoff-7 on release-1's build.
+The bank's figures come from release-1 at commit b83a835 (bank-signoff-12,
+record [runs/release_pass.rst](runs/release_pass.rst)). The top's and the
+flat figures come from commit 50604ff on that bank: top-signoff-9 and the
+own checks flat-8, targets-8 and scan-8 on its build (record
+[runs/station_pass.rst](runs/station_pass.rst)). All runs are listed in
+[runs/index.rst](runs/index.rst). Line and branch coverage are from
+function-3 (commit bcaddbc); the four-state RTL run (xcheck-7) and the
+hand-off views (handoff-7) from release-1.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-12, top-signoff-8 (bench `+test=workload`) |
-| Key to result latency | at most 12 cycles | 11 | bank-signoff-12, top-signoff-8 |
-| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-12, top-signoff-8 |
+| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-12, top-signoff-9 (bench `+test=workload`) |
+| Key to result latency | at most 12 cycles | 12 (11 before the bank stations, bank-signoff-12) | top-signoff-9 |
+| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-12, top-signoff-9 |
 | Line and branch coverage | 90% | bank 100% of 89 lines and 15 branches; top 100% of 381 lines and 123 branches | function-3 |
-| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-12, top-signoff-8 |
+| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-12, top-signoff-9 |
 | Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,261 um2 | bank-signoff-12 |
 | Bank setup and hold, extracted | no violation | setup -30.2 ps at SS (`rst_n` to a write enable register; 78 endpoints); hold -6.7 ps at FF (`scan_in` to the first scan flops; 3 endpoints) | bank-signoff-12 |
-| Bank routing, DRC and LVS | clean | 5 router markers, no short (cap of 15 iterations); deck clean; LVS clean | bank-signoff-12 |
+| Bank routing, DRC and LVS | clean | 5 router markers, no short (cap of 15 iterations), one of them an M4 spacing that the deck finds through every bank copy at the top; deck clean in the windows it drew; LVS clean | bank-signoff-12 |
 | Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS | bank-signoff-12 |
 | Bank clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 59.6 ps from the mean (7 of 703 over); clock pin slew 30.6 ps, met; 42 pins over the slew limit at SS, worst 689 ps | bank-signoff-12 |
-| Top setup and hold, extracted, bank views | no violation | setup +0.8 ps at SS, met; func hold met at SS and TT, -3.4 ps at FF (`scan_in` to a bank pin); shift hold -5.5 ps at SS (`axi_wdata` to the AXI row words, 14 endpoints), -5.9 ps at FF; forwarded clock's output hold -7.3 ps at FF in shift | top-signoff-8 |
-| Top routing, DRC and LVS | clean | router: no violation after 13 iterations; routing check clean; deck 2 M4 spacing markers (M4.S.1); LVS clean | top-signoff-8 |
-| Top static IR drop at SS, bump map | 1.2% | 0.78% on VDD, 0.67% on VSS, 0.15% and 0.22% on the sensor's rails | top-signoff-8 |
-| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,169 um2 | top-signoff-8 |
-| Top clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 96.4 ps from the mean; clock pin slew 66.5 ps at TT on 4 pins; 14 pins over the slew limit at SS, worst 372 ps | top-signoff-8 |
-| Flat timing, both levels, extracted | no violation | func setup -65.7 ps at SS (the write data into `u_bank_sw`), hold +5.0 ps at SS, met at TT, -26.1 ps at FF; shift setup +13.8 ps, hold -5.3 ps at SS, -47.8 ps at FF | flat-7 |
-| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 640.2 ps, 220.6 ps | flat-7 |
-| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 578 to 701 ps; outputs 509 to 547 ps | flat-7 |
-| Sensor pins, setup and hold | no violation | met at SS, TT and FF; hold +144.2 ps at SS | flat-7 |
-| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed; SLVT 8.3% of the cells | targets-7 |
-| Scan chains | 4 per bank, 4 in the spine | all 20 of the top and the 4 of the bank shifted through the routed netlists | scan-7 |
+| Top setup and hold, extracted, bank views | no violation | setup +1.6 ps at SS, met; func hold met at SS, -0.7 ps at TT (`key_data[43]`), -29.5 ps at FF (the bank stations' key registers to the bank pins, 61 endpoints); shift hold -20.9 ps at SS, -21.6 ps at TT (`axi_wdata` to the AXI row words), -29.5 ps at FF | top-signoff-9 |
+| Top routing, DRC and LVS | clean | router: no violation after 9 iterations; routing check clean; deck 2 M4 spacing markers (M4.S.1), the bank's own; LVS clean | top-signoff-9 |
+| Top static IR drop at SS, bump map | 1.2% | 1.09% on VDD (0.78% in top-signoff-8), 0.69% on VSS, 0.15% and 0.22% on the sensor's rails; worst at a clock repeater of `u_bank_nw`'s clock pin | top-signoff-9 |
+| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,939 um2 | top-signoff-9 |
+| Top clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 46.3 ps from the mean at SS (66 of 156 over); clock pin slew 76.9 ps at TT on 276 pins; 7 pins over the slew limit at SS, worst 359 ps | top-signoff-9 |
+| Flat timing, both levels, extracted | no violation | func setup -17.3 ps at SS (`key_valid` to the E0 register), hold -2.3 ps at SS, met at TT, -34.9 ps at FF; shift setup +412.8 ps, hold -6.9 ps at SS, -34.9 ps at FF | flat-8 |
+| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 635.7 ps, 184.5 ps | flat-8 |
+| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 444 to 504 ps; outputs 497 to 523 ps; met | flat-8 |
+| Sensor pins, setup and hold | no violation | met at SS, TT and FF; hold +163.1 ps at SS, +15.6 ps at FF | flat-8 |
+| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed; SLVT 7.8% of the cells | targets-8 |
+| Scan chains | 4 per bank, 4 in the spine | all 20 of the top shifted through the routed netlists (scan-8); the bank's 4 in scan-7 | scan-8, scan-7 |
 | Four-state reset simulation | no control output unknown | none in the RTL run (the netlists' run, `xcheck-gates`, is not part of `make signoff` and was not run on release-1) | xcheck-7 |
 | Hand-off views | every view built and read back | all 19 views of both levels and the sensor | handoff-7 |
 
@@ -79,31 +85,33 @@ Every miss of the sign-off command stands in `signoff/pending` with its
 figure and what was tried, and the project's own checks have keys without
 a colon there.
 
-- Top DRC. Two M4 spacing markers at (226.8, 316.7) um, new in release-1,
-  where the router reports none; not yet diagnosed.
-- Top hold. -3.4 ps at FF from `scan_in` to a bank's scan input; in
-  shift, -5.5 ps at SS and -5.9 ps at FF from `axi_wdata`, and the
-  forwarded AXI clock's output hold -7.3 ps at FF.
-- Bank timing. Setup -30.2 ps at SS from the port `rst_n`, whose capture
-  register's leaf comes 62 ps before the reference register; hold -6.7 ps
-  at FF on 3 endpoints (two `scan_in` ports and `in_key[76]`), where the
-  repair after global routing stopped short (RSZ-0064).
+- DRC. The top's two M4 spacing markers at (226.8, 316.7) um are the
+  bank's own fault: a router patch on `u_table[15].read_data[198]` 18 nm
+  from a VDD stack pad, in every bank copy. It belongs to the bank's
+  routing row.
+- Top hold. At FF, -29.5 ps from the bank stations' key registers into the
+  banks, whose repair used the bank's views from its tree stage; in shift,
+  -20.9 ps at SS from `axi_wdata` to the AXI row words.
+- Bank timing. Setup -30.2 ps at SS from the port `rst_n`; hold -6.7 ps at
+  FF on 3 endpoints. A probe ECO that inserts a repeater and hold buffers
+  and routes only the changed nets (bank-eco-x2) took the hold to -0.5 ps
+  and the worst slew on its net from 689 to 154 ps with 3 router markers,
+  but rerouted parts of the clock nets, so it is not yet a flow stage.
 - Bank routing. 5 markers at the router's cap of 15 iterations, beside the
-  SRAMs' pin edges; none is a short.
-- Clock tree. Flat insertion 640 ps against 595 ps and skew 221 ps against
-  100 ps (flat-7). Port registers stand up to 60 ps (bank) and 96 ps (top)
-  from their mean. At the top the balance's mean takes in the 813 gated
-  registers, which stand after the others; the port registers sit about
-  80 ps before them. Leaving the gated registers out of the mean (the
-  scripts meant to, but their name test never matched) lost 137 ps of
-  shift hold in a probe, so the tree stays as built.
-- Flat setup and bank input budgets. The write data and key broadcasts
-  reach the far banks 58 to 181 ps over the 520 ps input budget; the
-  spare pipeline cycle (a spine station) is the next step.
-- Slew. 42 pins over the limit in the bank (worst 689 ps, a repair
-  repeater's 190 um net) and 14 at the top (worst 372 ps).
-- Levels. The banks that the top was built with do not pass their own
-  sign-off.
+  SRAMs' pin edges.
+- Clock tree. Flat insertion 636 ps against 595 ps and skew 185 ps against
+  100 ps (flat-8). Port registers stand up to 60 ps (bank) and 46 ps (top)
+  from their mean. Clock pin slew at TT is 77 ps on the range checkers'
+  registers, whose gates now drive them without a tree. Moving the bank's
+  port registers to leaves nearer the mean (bank-route-10) cost setup and
+  is not in the default flow.
+- Flat timing. Setup -17.3 ps at SS (`key_valid`), hold -34.9 ps at FF on
+  the stations' paths into the north banks.
+- Slew. 42 pins over the limit in the bank (worst 689 ps) and 7 at the top
+  (worst 359 ps).
+- Levels. The bank that the top was built with does not pass its own
+  sign-off, and the top has not been rebuilt from a clean checkout since
+  the stations (the next release run).
 
 ## Building and testing
 
