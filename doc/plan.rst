@@ -582,7 +582,11 @@ leaves, which put the AXI registers' shift clock about 150 ps after the
 core registers' at SS (691 ps against 541 ps on placement wires) and every
 chain hop into them, and every AXI input port, short of hold in shift; the
 moved taps bring the AXI registers to 564 ps and the sensor interface's to
-544 ps (see the top's sixth pass in the runs). A stage after the clock
+544 ps (see the top's sixth pass in the runs). Where the best tap still
+leaves the registers more than 12 ps before the mean, BUFx2 buffers go
+between the tap and the mux: with the bank stations the AXI registers
+came 51 ps early, and three buffers bring them to 4.9 ps after the mean
+(top-route-9). A stage after the clock
 balance repairs hold at the scan inputs with the shift mode's own
 constraints; the other data pins keep the functional repair after global
 routing.
@@ -718,12 +722,20 @@ location after global placement, so the RTL ties the chain ports low.
      - about 517
    * - spine
      - ``scan_in``/``scan_out`` 19:16
-     - about 395
+     - about 395 (785 or 786 with the bank stations, top-route-9)
 
 There are 20 chains in all. Shift runs at 200 MHz on ``clk_scan`` with
 ``test_mode`` and ``scan_en`` high and every reset released. ``scan_en`` is
 also the test enable of every clock gate, and ``test_mode`` turns the AXI and
 sensor clock muxes to ``clk_core``.
+
+At the top, ``scan_en`` reaches its 3,260 loads through a three-level tree
+that the global placement hook builds over the loads in order along the
+spine: 136 BUFx4f, each for up to 24 loads, 14 BUFx12f and 3 BUFx16f. The
+shift mode gives ``scan_en`` 3 ns after a 2 ns input delay. Left to repair,
+the net became one chain of about 30 buffers that took 3.5 ns to the result
+registers once the bank stations were in (top-grt-s1); the tree takes about
+530 ps on placement wires.
 
 Budgets
 -------
