@@ -192,19 +192,33 @@ $(eval $(call flow_stage,$(TOP_STAMPS),grt,\
 # flow/scripts/top_grt_repair.tcl repairs setup at the slow corner, hold at
 # the fast corner and hold at the slow corner; each session rewrites
 # 5_1_grt.odb and leaves a done file.
-TOP_GRT_REPAIR_VARS := GRT_HOLD_MARGIN=10
+#
+# The sessions time the banks with the routed bank's views, as sign-off
+# does. Against the views from the bank's tree this repair read hold at FF
+# met by 7.5 ps, and sign-off read the bank stations' key registers into
+# the north banks' key pins 29.5 ps short (top-signoff-9): the routed bank
+# asks up to 12 ps more hold at some key pins. The hold margin is 20 ps:
+# with 10 ps, the key ports' paths into the E0 registers left this repair
+# met and missed by up to 11.8 ps at FF after routing (top-signoff-9). A
+# last setup session at the slow corner then repairs what the hold buffers
+# took.
+TOP_GRT_REPAIR_VARS := GRT_HOLD_MARGIN=20
 TOP_GRT_REPAIR_DONE := $(TOP_RESULTS)/5_1_2_grt_repair
 top_grt_session = $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_grt_repair.tcl \
-    RUN_LOG_NAME_STEM=5_1_2_grt_$(1)_$(2) CORNERS=$(2) GRT_REPAIR=$(1) \
-    GRT_REPAIR_DONE=$(TOP_GRT_REPAIR_DONE)_$(1)_$(2).done $(TOP_GRT_REPAIR_VARS) && \
-  test -f $(TOP_GRT_REPAIR_DONE)_$(1)_$(2).done
+    RUN_LOG_NAME_STEM=5_1_2_grt_$(1)_$(2)$(3) CORNERS=$(2) GRT_REPAIR=$(1) \
+    GRT_REPAIR_DONE=$(TOP_GRT_REPAIR_DONE)_$(1)_$(2)$(3).done $(TOP_GRT_REPAIR_VARS) \
+    BANK_VIEWS=$(BANK_VIEWS_DIR) && \
+  test -f $(TOP_GRT_REPAIR_DONE)_$(1)_$(2)$(3).done
 $(eval $(call flow_stage,$(TOP_STAMPS),grt_repair,\
   rm -f $(TOP_GRT_REPAIR_DONE)_*.done && \
   cp $(TOP_RESULTS)/5_1_1_grt.odb $(TOP_RESULTS)/5_1_grt.odb && \
   $(call top_grt_session,setup,slow) && \
   $(call top_grt_session,hold,fast) && \
-  $(call top_grt_session,hold,slow),grt,\
-  flow/scripts/top_grt_repair.tcl,echo $(TOP_GRT_REPAIR_VARS)))
+  $(call top_grt_session,hold,slow) && \
+  $(call top_grt_session,setup,slow,_last),grt,\
+  flow/scripts/top_grt_repair.tcl $(BANK_VIEWS_DIR)/pcl_bank_ss.lib $(BANK_VIEWS_DIR)/pcl_bank_ff.lib,\
+  echo $(TOP_GRT_REPAIR_VARS)))
+$(TOP_STAMPS)/grt_repair.hash: | $(BANK_STAMPS)/views.done
 
 # Detailed route and fill
 $(eval $(call flow_stage,$(TOP_STAMPS),route,\

@@ -215,8 +215,30 @@ foreach inst [$block getInsts] {
 # The tree builder gave each range checker's gate of 8 registers two levels
 # of buffers, about 55 ps, which put those groups after every tap within
 # reach. A gate with at most 16 registers drives them itself.
+#
+# A flattened gate is an ICGx4. As an ICGx1 the range checker's gate gave
+# its 8 clock pins 76.9 ps of slew at TT against 60 ps (276 pins,
+# top-signoff-9); the kit's table gives the ICGx4 about 30 ps at 11.5 fF,
+# where the ICGx1 gives 103 ps, with the same clock pin load.
+#
+# The AXI row words' byte gates are flattened too. Each drives 8 registers
+# through two levels of buffers, which put them 143 ps after the core
+# registers' mean in shift at SS, and axi_wdata, whose shift budget starts at
+# that mean, missed hold at their D pins by 20.9 ps (top-signoff-9). Their
+# taps stay where the tree builder put them, on the AXI tree.
 set flattened 0
-dict for {gate pins} $spine_gates {
+set flat_gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]
+      && ![string match u_axi_divider* [$inst getName]]} {
+    dict set flat_gates $inst [top_gated_pins $inst]
+  }
+}
+set flat_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+if {$flat_master eq "NULL"} {
+  error "top_cts: ICGx4_ASAP7_75t_R is not in the libraries"
+}
+dict for {gate pins} $flat_gates {
   if {[llength $pins] == 0 || [llength $pins] > 16} {
     continue
   }
@@ -239,6 +261,8 @@ dict for {gate pins} $spine_gates {
       }
     }
   }
+  $gate swapMaster $flat_master
+  incr flattened
   if {[llength $buffers] == 0} {
     continue
   }
@@ -256,10 +280,9 @@ dict for {gate pins} $spine_gates {
       odb::dbNet_destroy $output
     }
   }
-  incr flattened
 }
 estimate_parasitics -placement
-puts "top_cts: $flattened small gated groups driven by their gates alone"
+puts "top_cts: $flattened small gated groups driven by their gates alone, each gate an ICGx4"
 # The mean takes in the gated groups' registers. The database escapes the
 # brackets of a bus bit's name (write_data\[209\]) and the timer does not,
 # so the earlier test of each pin against the gated list matched none of the

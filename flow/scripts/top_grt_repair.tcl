@@ -50,9 +50,15 @@ lassign [grt_repair_figures "$corner corner before the $kind repair"] hold_befor
 # slow corner alone still read _09154_/B at 434 ps of slew, on a 200 um
 # net from the spine's south end (top-route-5), and sign-off found 43 pins
 # over the 320 ps limit.
+#
+# Wires are also cut at 150 um. The routed top read 359 ps of slew at SS on
+# _10129_/B, at the end of a 172 um net from a repair repeater (wire2687,
+# a BUFx10) that this session had timed inside the limit with its margin,
+# and 357 ps on _09436_/A behind a 169 um one (wire3372); both nets come
+# from range checkers' registers at the spine's south end (top-signoff-9).
 global_route -start_incremental
 if {$kind eq "setup"} {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 150 -verbose
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 } else {
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0 -verbose
