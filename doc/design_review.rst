@@ -47,8 +47,8 @@ Faults in the plan
        against the boundary registers' 512.4 ps (top-signoff-5). In
        shift, the test clock muxes now tap the core tree where the AXI and
        sensor registers meet the core mean (top-route-8). Flat insertion
-       is 635.7 ps at a table SRAM of ``u_bank_nw``, over 595 ps (flat-8,
-       open).
+       is 706.4 ps at the best-of-four's E9 registers, over 595 ps
+       (flat-9, open; 635.7 ps at a table SRAM in flat-8).
    * - R7
      - A 1.4% top share of the 2% IR budget is short of the 1.67% that the
        top needs at a 50 um bump pitch.
@@ -59,10 +59,11 @@ Faults in the plan
        stacks while the top with its bump map drops 0.96%.
      - IR runs of each level: the bank dropped 1.87% with M5 straps
        5.4 um apart (bank-signoff-3) and 0.46% on VDD and 0.45% on VSS with
-       them 2.7 um apart (bank-signoff-4, and again in bank-signoff-12),
-       within 0.8%; the top drops 1.09% on VDD, 0.69% on VSS and 0.15% and
-       0.22% on the sensor's rails, within 1.2% (top-signoff-9; 0.78% on
-       VDD in top-signoff-8, before the bank stations).
+       them 2.7 um apart (bank-signoff-4, and again in bank-signoff-12 and
+       bank-signoff-15), within 0.8%; the top drops 1.05% on VDD, 0.78% on
+       VSS and 0.15% and 0.22% on the sensor's rails, within 1.2%
+       (top-signoff-11; 1.09% in top-signoff-9, 0.78% on VDD in
+       top-signoff-8, before the bank stations).
 
 Cases from a second reading
 ---------------------------

@@ -503,10 +503,14 @@ to leave the gated groups out of the mean but never did; a run that left
 them out could not tap the gates early enough and lost 137 ps of shift
 hold, so the mean stays as built. Each register more than 60 um from its
 leaf buffer moves to the nearest leaf of the core tree in the same stage.
-Each range checker's clock gate drives its 8 registers without a tree of
-their own, and a gate's tap is chosen with its wire counted. Flat insertion
-is 635.7 ps, over the 595 ps limit, at a table SRAM of ``u_bank_nw``, with
-184.5 ps of skew (flat-8; 640.2 ps and 220.6 ps in flat-7). The skew limit
+Each clock gate of at most 16 registers, the range checkers' 80 and the
+AXI row words' 32 byte gates, drives its registers without a tree of their
+own and is an ICGx4: as ICGx1 cells the range checkers' gates gave their
+registers 76.9 ps of clock pin slew at TT against 60 ps (top-signoff-9).
+A spine gate's tap is chosen with its wire counted. Flat insertion
+is 706.4 ps, over the 595 ps limit, at the best-of-four's E9 registers, with
+255.7 ps of skew (flat-9; 635.7 ps and 184.5 ps at a table SRAM of
+``u_bank_nw`` in flat-8). The skew limit
 is 100 ps flat across both levels.
 
 Insertion budget
@@ -526,18 +530,18 @@ the ``clk_core`` port, with the figures of the last routed pass.
      - Last routed pass
    * - port to each bank's clock pin (trunk, repeaters, delay buffers)
      - 200 ps
-     - 225.2 to 253.5 ps (flat-8, at the first buffers behind the pin)
+     - 225.0 to 243.3 ps (flat-9, at the first buffers behind the pin)
    * - bank pin to the bank's registers' mean
      - 345 ps
-     - 267.1 to 273.9 ps flat (flat-8); 330.9 ps in the release-1
-       bank's own views
+     - 268.2 to 273.8 ps flat (flat-9); 330.9 ps in the release-1
+       bank's own views, which the clock balance aims at
    * - bank registers' mean
      - 545 ps
-     - 499.1 to 520.6 ps over the four banks (flat-8)
+     - 498.6 to 511.5 ps over the four banks (flat-9)
    * - window for every register, gated group, SRAM and port register
      - 495 to 595 ps
-     - 451.2 ps (a table SRAM of ``u_bank_se``) to 635.7 ps (a table SRAM
-       of ``u_bank_nw``) (flat-8)
+     - 450.7 ps (a table SRAM of ``u_bank_sw``) to 706.4 ps (the E9
+       registers) (flat-9)
 
 The window is the bank mean plus 50 ps and minus 50 ps, which gives 100 ps
 of skew at most and leaves 50 ps between the bank mean and the 595 ps
@@ -546,8 +550,13 @@ near the top of the window: they capture the banks' result pins, and
 their own outputs have more than 240 ps of setup slack (top-signoff-4).
 The clock balance hangs them on a chain of BUFx4 buffers below their leaf
 nets, about 120 ps later than the other spine registers on placement
-wires. A gated group in the spine costs a clock gate's delay (about 190 ps
-for the ICGx1 at SS) on top of its branch, so each gate must hang on a tap
+wires. Timed with the bank's views that holds (hold +12.2 ps, setup
++85.1 ps at SS, top-signoff-11), but flat they stand about 228 ps after the
+banks' launching registers, which is 63.3 ps too late for hold at SS and
+puts them past the window (706.4 ps, flat-9): the skew is to be taken from
+the flat figures. A gated group in the spine costs a clock gate's delay (about 190 ps
+for an ICGx1 at SS, less for the ICGx4 of a flattened group) on top of its
+branch, so each gate must hang on a tap
 at least that much earlier than the core registers' own leaves. The port
 registers of each level must also stand within 42 ps of the mean that its
 port constraints use (5% of the period, the sign-off rule for ASAP7), a
@@ -592,10 +601,16 @@ constraints; the other data pins keep the functional repair after global
 routing.
 
 The timing repair after global routing runs one corner a session: setup
-at the slow corner, then hold at the fast corner and at the slow corner.
+at the slow corner, then hold at the fast corner and at the slow corner,
+then setup at the slow corner again for what the hold buffers took.
 With both corners loaded, OpenSTA gave the generated clock ``clk_axi`` one
 corner's delays in the other corner's checks, and the repair chased AXI
-paths that sign-off found far less short.
+paths that sign-off found far less short. The sessions time the banks with
+the routed bank's views, as sign-off does, with a 20 ps hold margin: with
+the views from the bank's tree stage and 10 ps, the bank stations' paths
+into the north banks' key pins were met there and missed hold by 29.5 ps
+at FF at sign-off (top-signoff-9). The setup session's electrical repair
+cuts wires at 150 um.
 
 Resets
 ------

@@ -1243,6 +1243,160 @@ diagnosis and the fix.
      - 3 (router)
      - \-
      - :doc:`station_pass`
+   * - top-route-10
+     - ``ember_pcl``
+     - c1d1166
+     - detailed route (9 iterations, 0 markers) and post-route ECO (111 swaps)
+     - +0.9 (ECO session)
+     - 0
+     - +1.5 (FF, ECO session)
+     - 0
+     - 0 (router)
+     - 2,710
+     - :doc:`hold_views_pass`
+   * - top-signoff-10
+     - ``ember_pcl``
+     - c1d1166
+     - ``signoff run`` whole, not recorded: SIGNOFF FAIL (record; electrical passes under a pending row), open DRC, slack, clocks, levels
+     - +0.9
+     - 0
+     - met in func; -6.8 (shift, FF)
+     - 0
+     - 2 (deck, the bank's)
+     - 2,710
+     - :doc:`hold_views_pass`
+   * - top-signoff-11
+     - ``ember_pcl``
+     - c1d1166
+     - ``signoff run`` whole on top-route-10, recorded: SIGNOFF OPEN (DRC, slack, clocks, levels)
+     - +0.9
+     - 0
+     - met in func; -3.7 (shift, SS), -6.8 (shift, FF)
+     - 0
+     - 2 (deck, the bank's)
+     - 2,710
+     - :doc:`hold_views_pass`
+   * - top-balance-p1
+     - ``ember_pcl``
+     - probe on c1d1166
+     - clock balance and shift-mode hold stage, a padded AXI test clock tap chosen over a late one: ``clk_axi_out`` 29.1 ps short of shift hold after the stage; stopped
+     - \-
+     - \-
+     - -29.1 (shift, placement)
+     - \-
+     - \-
+     - \-
+     - :doc:`hold_views_pass`
+   * - bank-grt-w150
+     - ``pcl_bank``
+     - probe on c1d1166
+     - global route, wires cut at 150 um in the repair
+     - -74.1 (global route)
+     - \-
+     - -36.2 (global route)
+     - 0
+     - \-
+     - \-
+     - :doc:`hold_views_pass`
+   * - bank-route-11
+     - ``pcl_bank``
+     - probe on c1d1166
+     - wires cut at 180 um; detailed route to the cap of 15 iterations and the ECO
+     - -31.0 (ECO session)
+     - -865.3
+     - -24.8 (FF, ECO session)
+     - 0
+     - 6 (router)
+     - 2,280
+     - :doc:`hold_views_pass`
+   * - bank-signoff-14
+     - ``pcl_bank``
+     - probe on c1d1166
+     - ``signoff run`` whole on bank-route-11: SIGNOFF FAIL (LVS short VDD to ``net12015``)
+     - -31.0
+     - -865.3
+     - -0.5 (FF)
+     - 0
+     - 6 (router), 1 short
+     - 2,280
+     - :doc:`hold_views_pass`
+   * - bank-signoff-15
+     - ``pcl_bank``
+     - c1d1166
+     - ``signoff run`` whole on release-1's bank, recorded (latency 12): SIGNOFF OPEN (routing, slack, clocks, electrical)
+     - -30.2
+     - -942.7
+     - -6.7 (FF)
+     - 0
+     - 5 (router)
+     - 2,261
+     - :doc:`hold_views_pass`
+   * - flat-9
+     - both
+     - c1d1166
+     - flat timing on top-signoff-11 and bank-signoff-15; ``u_bank_sw``'s ``rst_n`` 532.0 ps against its 520 ps budget
+     - -13.8
+     - -137.2
+     - -63.3 (SS), -45.0 (TT), -35.2 (FF); shift -63.3 (SS), -35.2 (FF)
+     - \-
+     - \-
+     - \-
+     - :doc:`hold_views_pass`
+   * - targets-9
+     - both
+     - c1d1166
+     - layout targets on top-route-10: PASS (SLVT 8.0%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`hold_views_pass`
+   * - xcheck-8
+     - ``ember_pcl``
+     - c1d1166
+     - four-state reset simulation of top-signoff-9's and bank-signoff-12's netlists: PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`hold_views_pass`
+   * - scan-9
+     - ``ember_pcl``
+     - c1d1166
+     - scan shift through the 20 chains of top-route-10: PASS (after an ICGx4 simulation model; FAIL before it)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`hold_views_pass`
+   * - xcheck-9
+     - both
+     - c1d1166
+     - four-state reset simulation of top-signoff-11's and bank-signoff-15's netlists: PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`hold_views_pass`
+   * - handoff-8
+     - both
+     - c1d1166
+     - hand-off views of top-route-10 and release-1's bank: all 19 read back
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`hold_views_pass`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.
