@@ -580,7 +580,12 @@ tree's root and its port buffer at about the AXI registers' own arrival.
 
 ``clk_axi`` is forwarded to ``clk_axi_out``, a generated clock on that port,
 and the AXI port delays count from it at the pin. ``clk_sense`` has its own
-small tree from the north end to the sensor interface. In ``scan_shift``,
+small tree from the north end to the sensor interface. The sensor
+interface's registers stand along about 80 um of the spine, and one leaf of
+that tree drove 13 of them, 62.3 ps of clock pin slew at TT against 60 ps
+(top-signoff-11); the clock balance splits each leaf of it whose sinks lie
+more than 30 um from its buffer into two buffers of the same cell, each at
+the centre of the sinks it keeps. In ``scan_shift``,
 ``test_mode`` selects ``clk_core`` for the AXI and sensor domains, so every
 register shifts on ``clk_scan``. Each test mux's ``clk_core`` input (A1)
 taps the core tree where the registers behind the mux land nearest the
@@ -597,8 +602,11 @@ between the tap and the mux: with the bank stations the AXI registers
 came 51 ps early, and three buffers bring them to 4.9 ps after the mean
 (top-route-9). A stage after the clock
 balance repairs hold at the scan inputs with the shift mode's own
-constraints; the other data pins keep the functional repair after global
-routing.
+constraints, and at the data pins that the AXI write data ports reach,
+from the ports alone: those ports' shift budget starts at the shift
+clock's mean, and the row words stand after it (47 ps at SS,
+top-signoff-11). The other data pins keep the functional repair after
+global routing.
 
 The timing repair after global routing runs one corner a session: setup
 at the slow corner, then hold at the fast corner and at the slow corner,

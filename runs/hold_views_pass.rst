@@ -194,6 +194,42 @@ constraints give every input), and a capture skew taken from the flat
 figures (two buffers, about 60 ps, would leave the view-timed setup near
 +7 ps and the flat hold near +15 ps).
 
+The next build (top-balance-p1, top-route-11)
+---------------------------------------------
+
+Two causes above are taken up in the clock balance and the shift-mode hold
+stage, from top-route-10's tree stage:
+
+- The clock balance splits each leaf of ``clk_sense``'s tree whose sinks
+  lie more than 30 um from its buffer:
+
+  .. code-block:: text
+
+     top_clock_balance: clknet_1_0__leaf_sense_clk split, its farthest sink 33.2 um away, 8 sinks moved to clkbuf_1_0__f_sense_clk_split
+     top_clock_balance: clknet_1_1__leaf_sense_clk split, its farthest sink 57.5 um away, 6 sinks moved to clkbuf_1_1__f_sense_clk_split
+
+- A first probe (top-balance-p1) padded an early AXI test clock tap when
+  the nearest one was late by more than 12 ps. It brought the AXI
+  registers to 6.7 ps of the core mean in shift, and the shift-mode hold
+  stage then stopped at -29.1 ps on ``clk_axi_out``, the forwarded clock's
+  output hold, which its buffers cannot repair (2,000 buffers; top-route-10
+  had +23.2 ps there at TT with the late tap). The tap choice is as before.
+- The shift-mode hold stage now also repairs the paths from the AXI write
+  data ports into the registers' data pins, from the ports alone (the
+  registers' own paths into those pins keep their functional repair):
+
+  .. code-block:: text
+
+     top_scan_hold: hold repaired at 3143 scan inputs and at 315 data pins from the AXI write data ports, 7602 other data pins left to the functional repair
+     top_scan_hold: shift hold -100.2 ps before, 12.3 ps after
+
+  with 1,923 buffers (1,894 in top-route-10). An earlier try of OpenSTA's
+  ``all_fanout`` failed (the command is not in OpenROAD); the stage walks
+  the database from the ports instead.
+
+At global route (top-route-11): setup +0.5 ps at SS, hold +15.2 ps at FF
+and +31.2 ps at SS after the repair, no overflow.
+
 Bank: wires cut after global routing (bank-grt-w150, bank-route-11)
 -------------------------------------------------------------------
 

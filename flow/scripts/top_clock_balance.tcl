@@ -376,6 +376,72 @@ while {$capture_skew < $::env(CAPTURE_SKEW)} {
     error "top_clock_balance: 12 buffers did not bring the E9 registers $::env(CAPTURE_SKEW) ps later"
   }
 }
+# Split the sensor tree's long leaves
+# The sensor interface's registers stand along about 80 um of the spine,
+# and one leaf of clk_sense's tree, a BUFx12 at (414.6, 247.1) um, drove
+# 13 of them from y 206 to 288 um: sign-off read 62.3 ps of clock pin slew
+# at TT on u_sense_if.reading[2] and three more, against 60 ps
+# (top-signoff-10). A leaf of that tree whose sinks lie more than 30 um
+# from its driver gets a second buffer of the same cell, fed from the same
+# net; each buffer stands at the centre of the sinks it keeps, split by
+# their height.
+set split_leaves 0
+foreach net [$block getNets] {
+  if {![regexp {^clknet_.*leaf_sense_clk$} [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 4} {
+    continue
+  }
+  lassign [[$driver findITerm Y] getAvgXY] found driver_x driver_y
+  set far 0
+  set placed {}
+  foreach iterm $sinks {
+    lassign [$iterm getAvgXY] found x y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    lappend placed [list $iterm $x $y]
+  }
+  if {$far <= 30 * [$block getDbUnitsPerMicron]} {
+    continue
+  }
+  set placed [lsort -real -index 2 $placed]
+  set half [expr {[llength $placed] / 2}]
+  set name [$driver getName]_split
+  set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+  [$buffer findITerm Y] connect $output
+  foreach group [list [lrange $placed 0 [expr {$half - 1}]] [lrange $placed $half end]] inst [list $buffer $driver] {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $group {
+      lassign $entry iterm x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      if {$inst eq $buffer} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    $inst setLocation [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]
+    $inst setPlacementStatus PLACED
+  }
+  incr split_leaves
+  puts [format "top_clock_balance: %s split, its farthest sink %.1f um away, %d sinks moved to %s" \
+    [$net getName] [expr {$far / double([$block getDbUnitsPerMicron])}] $half $name]
+}
+puts "top_clock_balance: $split_leaves leaves of the sensor tree split"
+
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -60,8 +60,65 @@ foreach pin [all_registers -data_pins] {
 if {$scan_pins == 0} {
   error "top_scan_hold: no scan input found among the registers' data pins"
 }
-set_false_path -hold -to $other_pins
-puts "top_scan_hold: hold repaired at $scan_pins scan inputs, [llength $other_pins] other data pins left to the functional repair"
+# The AXI write data ports' paths into the row words are repaired here too,
+# from the ports alone. Their shift budget starts at the shift clock's mean,
+# and the row words stand after it: with their byte gates flattened,
+# sign-off still read axi_wdata[27] 3.7 ps short at SS and 6.8 ps at FF
+# (16 endpoints, top-signoff-10). Repairing every AXI port path in this
+# stage cost 613 ps of functional setup at placement when those misses were
+# about 100 ps (top-signoff-5); the registers' own paths into these pins
+# stay with the functional repair, and the repair after global routing
+# times the ports' functional setup again.
+set block [ord::get_db_block]
+set pending {}
+foreach bterm [$block getBTerms] {
+  if {[string match axi_wdata* [$bterm getName]] && [$bterm getNet] ne "NULL"} {
+    lappend pending [$bterm getNet]
+  }
+}
+set seen [dict create]
+set port_names [dict create]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(DFF|SDF)} $master]} {
+      if {[[$iterm getMTerm] getName] ne "SI"} {
+        dict set port_names "[$inst getName]/[[$iterm getMTerm] getName]" 1
+      }
+      continue
+    }
+    if {[dict exists $seen [$inst getName]] || [$inst isBlock]} {
+      continue
+    }
+    dict set seen [$inst getName] 1
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
+set port_pins {}
+foreach name [dict keys $port_names] {
+  lappend port_pins [get_pins $name]
+}
+if {[llength $port_pins] == 0} {
+  error "top_scan_hold: no register data pin found behind the AXI write data ports"
+}
+set register_pins {}
+foreach pin $other_pins {
+  if {[lsearch -exact $port_pins $pin] < 0} {
+    lappend register_pins $pin
+  }
+}
+set_false_path -hold -to $register_pins
+set_false_path -hold -from [all_registers] -to $port_pins
+puts "top_scan_hold: hold repaired at $scan_pins scan inputs and at [llength $port_pins] data pins from the AXI write data ports, [llength $register_pins] other data pins left to the functional repair"
 
 # Every scan input must have a hold check, or its hop goes unrepaired.
 set unchecked {}
