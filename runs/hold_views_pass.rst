@@ -228,7 +228,13 @@ stage, from top-route-10's tree stage:
   the database from the ports instead.
 
 At global route (top-route-11): setup +0.5 ps at SS, hold +15.2 ps at FF
-and +31.2 ps at SS after the repair, no overflow.
+and +31.2 ps at SS after the repair, no overflow. The router went 11,892,
+2,810, 2,048, 262, 126, 40, 36, 28 and 28 markers in 9 iterations (8 threads,
+beside other runs), and was stopped 18 minutes into the tenth, so that the
+session's records could land; the fifth iteration's markers were metal
+spacings at the range checkers' gated clock nets at the spine's south end,
+where top-route-10 had converged in 9. top-route-11 is neither converged nor
+signed off, and its two changes are untried at sign-off.
 
 Bank: wires cut after global routing (bank-grt-w150, bank-route-11)
 -------------------------------------------------------------------

@@ -1397,6 +1397,17 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`hold_views_pass`
+   * - top-route-11
+     - ``ember_pcl``
+     - 09ad3c0
+     - global route, then detailed route stopped in its tenth iteration (28 markers after the ninth)
+     - +0.5 (global route)
+     - \-
+     - +15.2 (FF, global route)
+     - 0
+     - 28 (router, not converged)
+     - \-
+     - :doc:`hold_views_pass`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

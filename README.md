@@ -94,10 +94,14 @@ a colon there.
   routing row.
 - Top shift hold. -6.8 ps at FF from `axi_wdata` to the AXI row words,
   which stand 47 ps after the shift clock's mean where the ports' shift
-  budget starts. A next build repairs those port paths in the shift-mode
-  hold stage (see the record).
+  budget starts.
 - Top clock pin slew. 62.3 ps at TT on 4 registers of one leaf of the
   sensor clock's tree, which spans 82 um of the spine.
+- For both, commit 09ad3c0 repairs the ports' paths in the shift-mode hold
+  stage and splits the sensor tree's long leaves. Its build (top-route-11)
+  met timing at global route, but its router still had 28 markers after 9
+  iterations when it was stopped, so these changes are not signed off and
+  the figures above are top-route-10's.
 - Bank timing. Setup -30.2 ps at SS from the port `rst_n`; hold -6.7 ps at
   FF on 3 endpoints. A probe ECO that inserts a repeater and hold buffers
   and routes only the changed nets (bank-eco-x2) took the hold to -0.5 ps
