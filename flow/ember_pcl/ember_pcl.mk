@@ -127,12 +127,29 @@ $(eval $(call flow_stage,$(TOP_STAMPS),cts,\
 # takes buffers out of the spine's delay chain (or adds them) so that the
 # core mean meets the banks' registers. The bank's own mean comes from the
 # routed bank's extracted views, so this stage waits for them; the pin
-# correlation is the one found on the last routed top. It starts from the
+# correlation is the one found on the last routed top (below). It starts from the
 # tree stage's own database (4_1_cts.odb), so that it runs the same way
 # again, writes 4_cts.odb and a copy, 4_2_clock_balance.odb, and leaves
 # 4_2_clock_balance.done behind on success.
+#
+# The figures come from top-route-10 and flat-9. The bank's views gave its
+# registers' mean arrival as 330.9 ps after its clock pin at SS, with the
+# driving cell of its own constraints counted in; without it (the views now
+# leave it out) the same bank reads 286.1 ps. The stage's estimate put the
+# bank pins at 224.8 ps, where flat timing put them at 213.9 to 232.2 ps
+# (225.0 to 243.3 ps at the first clock buffer, less the bank's own 11.1 ps
+# of wire to it), and the spine's core registers at 540.4 ps, where flat
+# timing put them at 528.7 ps. So a balance without a pin correlation puts
+# the spine within 3 ps of the banks' registers flat (the banks at 498.6 to
+# 511.5 ps, mean 502.2 ps); with the old view and a correlation of 23 ps it
+# left the spine 26.5 ps after them. The E9 registers hung 137.7 ps below
+# their leaves (5 buffers, CAPTURE_SKEW 120) met setup by 144.2 ps and
+# missed hold by 63.3 ps at SS flat; with the spine about 25 ps earlier, two
+# buffers (about 60 ps, CAPTURE_SKEW 50) leave about 37 ps of setup and
+# 44 ps of hold flat, and bring the E9 registers' insertion from 706.4 ps to
+# about 580 ps, inside the 595 ps limit.
 TOP_BALANCE_MEAN := $(BANK_VIEWS_DIR)/pcl_bank_ss.mean
-TOP_BALANCE_VARS := BALANCE_BANK_MEAN=$(TOP_BALANCE_MEAN) BALANCE_PIN_CORRELATION=23 BALANCE_TOLERANCE=12 CAPTURE_SKEW=120
+TOP_BALANCE_VARS := BALANCE_BANK_MEAN=$(TOP_BALANCE_MEAN) BALANCE_PIN_CORRELATION=0 BALANCE_TOLERANCE=12 CAPTURE_SKEW=50
 $(TOP_STAMPS)/clock_balance.hash: | $(BANK_STAMPS)/views.done
 $(eval $(call flow_stage,$(TOP_STAMPS),clock_balance,\
   rm -f $(TOP_RESULTS)/4_2_clock_balance.done && \

@@ -35,15 +35,28 @@ read_db $::env(VIEW_DB)
 
 # Read the constraints
 # A routed block comes with its parasitics and a built clock tree. The ports'
-# driving cell is taken off again, because the timing model would count it
-# into every arc that the level above then adds its own driver to.
+# driving cell is left out, because the timing model counts it into every arc
+# that the level above then adds its own driver and wire to. Earlier views
+# took it off with set_drive 0 after the constraints, which OpenSTA ignores
+# while a driving cell is set: the routed bank's view then put its
+# registers' mean clock arrival 330.9 ps after its clock pin at SS, where the
+# same netlist and parasitics give 286.1 ps without the driving cell, and
+# flat timing 268 to 274 ps after the bank's first clock buffer input
+# (flat-9). So set_driving_cell does nothing while the constraints are read.
 set routed [expr {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""}]
 set tree [expr {$routed || ([info exists ::env(VIEW_TREE)] && $::env(VIEW_TREE))}]
 if {$tree} {
   set ::clock_tree_built 1
 }
+set ::block_views_driving_cells 0
+rename set_driving_cell ::block_views_set_driving_cell
+proc set_driving_cell {args} {
+  incr ::block_views_driving_cells
+}
 source $::env(VIEW_SDC)
-set_drive 0 [all_inputs]
+rename set_driving_cell {}
+rename ::block_views_set_driving_cell set_driving_cell
+puts "block_views: left out $::block_views_driving_cells set_driving_cell command(s) of $::env(VIEW_SDC)"
 if {$routed} {
   set_propagated_clock [all_clocks]
   read_spef $::env(VIEW_SPEF)

@@ -16,7 +16,9 @@
 # repair: buffers are taken out of the spine's delay chain at the port, or
 # added, until the core registers' mean meets the banks' registers': the
 # bank pins, less the pin correlation, plus the routed bank's own mean
-# clock arrival from its extracted views. Each chain buffer is about 23 ps
+# clock arrival from its extracted views (the correlation is now 0, see
+# the stage's settings in flow/ember_pcl/ember_pcl.mk, since the views no
+# longer count the bank's driving cell). Each chain buffer is about 23 ps
 # at SS. The AXI divider and the spine's clock gates hang on the chain and
 # the spine's tree below the buffers taken out, so they move with it.
 #
@@ -300,6 +302,8 @@ if {$changes} {
 # lengthened one buffer at a time until their mean arrival is
 # CAPTURE_SKEW ps later than before (on placement wires at SS). Their
 # shift hops are repaired for hold by the stage after this one.
+# Flat timing (flat-9) read 63.3 ps of hold missing at SS with 137.7 ps
+# here, so the setting is now about two buffers (see the stage's settings).
 set capture_pins {}
 set capture_iterms {}
 foreach pin [sta::all_registers -clock_pins] {
