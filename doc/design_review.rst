@@ -47,8 +47,8 @@ Faults in the plan
        against the boundary registers' 512.4 ps (top-signoff-5). In
        shift, the test clock muxes now tap the core tree where the AXI and
        sensor registers meet the core mean (top-route-8). Flat insertion
-       is 706.4 ps at the best-of-four's E9 registers, over 595 ps
-       (flat-9, open; 635.7 ps at a table SRAM in flat-8).
+       is 618.9 ps at a table SRAM of a bank, over 595 ps (flat-10, open;
+       706.4 ps at the best-of-four's E9 registers in flat-9).
    * - R7
      - A 1.4% top share of the 2% IR budget is short of the 1.67% that the
        top needs at a 50 um bump pitch.
@@ -62,7 +62,8 @@ Faults in the plan
        them 2.7 um apart (bank-signoff-4, and again in bank-signoff-12 and
        bank-signoff-15), within 0.8%; the top drops 1.05% on VDD, 0.78% on
        VSS and 0.15% and 0.22% on the sensor's rails, within 1.2%
-       (top-signoff-11; 1.09% in top-signoff-9, 0.78% on VDD in
+       (top-signoff-11; 1.05% and 0.75% in top-signoff-13; 1.09% in
+       top-signoff-9, 0.78% on VDD in
        top-signoff-8, before the bank stations).
 
 Cases from a second reading

@@ -508,9 +508,9 @@ AXI row words' 32 byte gates, drives its registers without a tree of their
 own and is an ICGx4: as ICGx1 cells the range checkers' gates gave their
 registers 76.9 ps of clock pin slew at TT against 60 ps (top-signoff-9).
 A spine gate's tap is chosen with its wire counted. Flat insertion
-is 706.4 ps, over the 595 ps limit, at the best-of-four's E9 registers, with
-255.7 ps of skew (flat-9; 635.7 ps and 184.5 ps at a table SRAM of
-``u_bank_nw`` in flat-8). The skew limit
+is 618.9 ps, over the 595 ps limit, at a table SRAM of ``u_bank_nw``, with
+173.2 ps of skew between the banks' earliest and latest SRAMs (flat-10;
+706.4 ps and 255.7 ps at the E9 registers in flat-9). The skew limit
 is 100 ps flat across both levels.
 
 Insertion budget
@@ -530,18 +530,28 @@ the ``clk_core`` port, with the figures of the last routed pass.
      - Last routed pass
    * - port to each bank's clock pin (trunk, repeaters, delay buffers)
      - 200 ps
-     - 225.0 to 243.3 ps (flat-9, at the first buffers behind the pin)
+     - 223.4 to 236.0 ps (flat-10, at the first buffers behind the pin)
    * - bank pin to the bank's registers' mean
      - 345 ps
-     - 268.2 to 273.8 ps flat (flat-9); 330.9 ps in the release-1
-       bank's own views, which the clock balance aims at
+     - 268.4 to 273.9 ps flat (flat-10); 286.1 ps in the release-1
+       bank's own views (bank-views-16), which the clock balance aims at,
+       11.1 ps of it the wire from the pin to the first buffer
    * - bank registers' mean
      - 545 ps
-     - 498.6 to 511.5 ps over the four banks (flat-9)
+     - 492.7 to 504.5 ps over the four banks (flat-10)
    * - window for every register, gated group, SRAM and port register
      - 495 to 595 ps
-     - 450.7 ps (a table SRAM of ``u_bank_sw``) to 706.4 ps (the E9
-       registers) (flat-9)
+     - 445.7 ps (a table SRAM of ``u_bank_ne``) to 618.9 ps (a table
+       SRAM of ``u_bank_nw``) (flat-10)
+
+The spine's delay chain stands at the south port and drives the spine's
+tree root 172 um north on one net without a non-default rule. The clock
+balance times that net on placement wires, and its routed delay moved by
+44 ps between two routes of the same placement (116.2 ps flat in
+top-route-10, 71.7 ps in top-route-12), which put the spine's registers
+25 to 37 ps before the banks' in flat-10 where the balance had aimed them
+within 5 ps. Its delay is to be fixed by the layout (repeaters along it, or
+a layer range) rather than left to the router.
 
 The window is the bank mean plus 50 ps and minus 50 ps, which gives 100 ps
 of skew at most and leaves 50 ps between the bank mean and the 595 ps
@@ -549,12 +559,12 @@ limit. The best-of-four's capture registers (``e9_*``) take their clock late on 
 near the top of the window: they capture the banks' result pins, and
 their own outputs have more than 240 ps of setup slack (top-signoff-4).
 The clock balance hangs them on a chain of BUFx4 buffers below their leaf
-nets, about 120 ps later than the other spine registers on placement
-wires. Timed with the bank's views that holds (hold +12.2 ps, setup
-+85.1 ps at SS, top-signoff-11), but flat they stand about 228 ps after the
-banks' launching registers, which is 63.3 ps too late for hold at SS and
-puts them past the window (706.4 ps, flat-9): the skew is to be taken from
-the flat figures. A gated group in the spine costs a clock gate's delay (about 190 ps
+nets. With five buffers (about 138 ps) they met hold by 12.2 ps when timed
+with the bank's views as they then were, but flat they missed it by 63.3 ps
+at SS and stood past the window (706.4 ps, flat-9), because those views
+counted the bank's driving cell into their arcs. The chain is now two
+buffers (about 60 ps on placement wires), taken from the flat figures: hold
++54.5 ps and setup +91.9 ps at SS flat (flat-10). A gated group in the spine costs a clock gate's delay (about 190 ps
 for an ICGx1 at SS, less for the ICGx4 of a flattened group) on top of its
 branch, so each gate must hang on a tap
 at least that much earlier than the core registers' own leaves. The port
@@ -585,7 +595,8 @@ interface's registers stand along about 80 um of the spine, and one leaf of
 that tree drove 13 of them, 62.3 ps of clock pin slew at TT against 60 ps
 (top-signoff-11); the clock balance splits each leaf of it whose sinks lie
 more than 30 um from its buffer into two buffers of the same cell, each at
-the centre of the sinks it keeps. In ``scan_shift``,
+the centre of the sinks it keeps; the worst clock pin slew is then
+32.6 ps at TT (top-signoff-13). In ``scan_shift``,
 ``test_mode`` selects ``clk_core`` for the AXI and sensor domains, so every
 register shifts on ``clk_scan``. Each test mux's ``clk_core`` input (A1)
 taps the core tree where the registers behind the mux land nearest the
@@ -605,8 +616,8 @@ balance repairs hold at the scan inputs with the shift mode's own
 constraints, and at the data pins that the AXI write data ports reach,
 from the ports alone: those ports' shift budget starts at the shift
 clock's mean, and the row words stand after it (47 ps at SS,
-top-signoff-11). The other data pins keep the functional repair after
-global routing.
+top-signoff-11); shift hold then meets at every corner (top-signoff-13).
+The other data pins keep the functional repair after global routing.
 
 The timing repair after global routing runs one corner a session: setup
 at the slow corner, then hold at the fast corner and at the slow corner,

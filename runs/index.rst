@@ -1408,6 +1408,94 @@ diagnosis and the fix.
      - 28 (router, not converged)
      - \-
      - :doc:`hold_views_pass`
+   * - bank-views-16
+     - ``pcl_bank``
+     - a4cf179
+     - views of release-1's routed bank without the driving cell: registers' mean 286.1, 235.8, 207.4 ps (330.9, 260.6, 223.2 before)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`views_pass`
+   * - top-route-11 (resumed)
+     - ``ember_pcl``
+     - 09ad3c0
+     - detailed route from global route again, the same counts; stopped in its tenth iteration (28 markers after the ninth)
+     - \-
+     - \-
+     - \-
+     - 0
+     - 28 (router, not converged)
+     - \-
+     - :doc:`views_pass`
+   * - top-route-12
+     - ``ember_pcl``
+     - a4cf179
+     - from top-route-11's tree stage: clock balance on bank-views-16, global route, detailed route (10 iterations, 0 markers), post-route ECO (103 swaps)
+     - +4.0 (ECO session)
+     - 0
+     - -0.1 (FF, ECO session)
+     - 0
+     - 0 (router)
+     - 2,771
+     - :doc:`views_pass`
+   * - top-signoff-12
+     - ``ember_pcl``
+     - a4cf179
+     - ``signoff run`` whole on top-route-12, recorded: SIGNOFF FAIL (a stale pending row for clocks, one pin over the slew limit; open DRC, slack, levels)
+     - +4.0
+     - 0
+     - -0.1 (func, FF); shift met
+     - 0
+     - 2 (deck, the bank's)
+     - 2,771
+     - :doc:`views_pass`
+   * - flat-10
+     - both
+     - a4cf179
+     - flat timing on top-signoff-12 and bank-signoff-15; every bank port budget met; insertion 618.9 ps, skew 173.2 ps
+     - -5.2
+     - -17.3
+     - +19.5 (SS), +10.8 (TT), -11.1 (FF); shift -28.0 (FF)
+     - \-
+     - \-
+     - \-
+     - :doc:`views_pass`
+   * - targets-10
+     - ``ember_pcl``
+     - a4cf179
+     - target check on top-route-12 and release-1's bank: PASS (SLVT 7.9%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`views_pass`
+   * - scan-10, xcheck-10
+     - both
+     - a4cf179
+     - scan shift through 20 chains and four-state reset simulation of top-signoff-12's and bank-signoff-15's netlists: PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`views_pass`
+   * - handoff-9
+     - both
+     - a4cf179
+     - hand-off views of top-route-12 and release-1's bank with bank-views-16: all 19 read back
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`views_pass`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

@@ -11,34 +11,37 @@ thermal and droop sensor interface. A result leaves 12 cycles after its key.
 
 ![Routed top: four banks around the spine, M2 to M7](doc/images/ember_pcl_routed.png)
 
-The routed top above is drawn from its GDS (top-route-10, signed off as
-top-signoff-11), with the four routed banks of release-1 merged in.
+The routed top above is drawn from its GDS (top-route-12, signed off as
+top-signoff-13), with the four routed banks of release-1 merged in.
 
 The design is **not signed off**, and release 1.0 is not declared.
-Closure has not ended: several misses below have had fewer than three
-attempts (see `signoff/pending`).
+Closure has not ended (see `signoff/pending`), and the top has not been
+rebuilt from a clean checkout since the changes below.
 
 The last release run, release-1, built both levels from a clean checkout of
 commit b83a835 with an empty build folder (`make signoff`, 201 minutes on 8
 threads). Since then the spare pipeline cycle holds a station register
 beside each bank's pins (commit 0a39bc5, latency 12), and the top was
-rebuilt on release-1's bank: with a planned `scan_en` tree and new clock
-gate taps (commit 50604ff, top-signoff-9), then with its hold repaired
-against the routed bank's views, ICGx4 gates for the small gated groups and
-long wires cut (commit c1d1166, top-route-10, top-signoff-11, flat-9). The
-bank of record is still release-1's, signed off again at this pass as
-bank-signoff-15. Against top-signoff-9, top-signoff-11 has functional hold
-met at every corner (-29.5 ps at FF before), shift hold -6.8 ps at FF
-(-29.5 ps), the port registers within 21 ps of the mean (46.3 ps), no pin
-over the slew limit (7), and clock pin slew 62.3 ps on 4 pins (76.9 ps on
-276). Worse, in the flat check: hold at the best-of-four's E9 registers,
--63.3 ps at SS (-2.3 ps), insertion 706.4 ps at those registers and skew
-255.7 ps, because the bank's views put its results 77.5 ps later than its
-netlist does flat. See [the ninth pass's record](runs/hold_views_pass.rst).
+rebuilt on release-1's bank several times. The last rebuild, top-route-12
+(commit a4cf179), starts from top-route-11's clock tree (commit 09ad3c0:
+sensor clock leaves split, AXI write data shift hold repaired) and balances
+the clock to the bank's corrected views: the views had counted the bank's
+own port driving cell into its clock and output arcs, 45 ps at SS, so the
+spine had been balanced to a bank clock 45 ps too late, and the
+best-of-four's E9 capture registers now hang two buffers below their
+leaves instead of five. Against top-signoff-11, top-signoff-13 has shift
+hold met (-6.8 ps at FF before), clock pin slew met (62.3 ps on 4 pins),
+setup +4.0 ps (+0.9 ps), and newly one pin 12 ps over the slew limit and
+functional hold -0.1 ps at FF on one port path. Flat (flat-10 against
+flat-9): hold at the E9 registers met (-63.3 ps at SS), every bank port
+budget met, insertion 618.9 ps (706.4 ps), skew 173.2 ps (255.7 ps), setup
+-5.2 ps (-13.8 ps), hold -11.1 ps at FF at one bank's inputs. See [the
+tenth pass's record](runs/views_pass.rst).
 
 Closed at both levels: function, coverage, mutants, equivalence, gate-level
-simulation, static drop and LVS; routing at the top; the top's setup,
-functional hold, slew and port register skew.
+simulation, static drop and LVS; routing at the top; the top's setup, shift
+hold, clock pin slew and port register skew; flat, the bank port budgets in
+all four placements and the sensor pins.
 
 The RTL was frozen at commit c3dd035. The one change since, the bank
 stations, has its reason from flat-7 in its commit message.
@@ -48,39 +51,39 @@ stations, has its reason from flat-7 in its commit message.
 The bank's figures come from release-1's bank (built at commit b83a835,
 bank-signoff-12, record [runs/release_pass.rst](runs/release_pass.rst)),
 signed off again with the same figures at commit c1d1166 (bank-signoff-15).
-The top's and the flat figures come from commit c1d1166 on that bank:
-top-signoff-11 and the own checks flat-9, targets-9 and scan-9 on its build
-(record [runs/hold_views_pass.rst](runs/hold_views_pass.rst)). All runs are
-listed in [runs/index.rst](runs/index.rst). Line and branch coverage are
-from function-3 (commit bcaddbc); the four-state RTL run (xcheck-7) from
-release-1; the netlists' four-state run (xcheck-9) and the hand-off views
-(handoff-8) from this pass's build.
+The top's and the flat figures come from commit a4cf179 on that bank, with
+its views rebuilt at that commit (bank-views-16): top-signoff-13 and the own
+checks flat-10, targets-10, scan-10, xcheck-10 and handoff-9 on
+top-route-12 (record [runs/views_pass.rst](runs/views_pass.rst)). All runs
+are listed in [runs/index.rst](runs/index.rst). Line and branch coverage
+are from function-3 (commit bcaddbc); the four-state RTL run (xcheck-7)
+from release-1.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-15, top-signoff-11 (bench `+test=workload`) |
-| Key to result latency | at most 12 cycles | 12 (11 before the bank stations) | bank-signoff-15, top-signoff-11 |
-| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-15, top-signoff-11 |
+| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-15, top-signoff-13 (bench `+test=workload`) |
+| Key to result latency | at most 12 cycles | 12 (11 before the bank stations) | bank-signoff-15, top-signoff-13 |
+| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-15, top-signoff-13 |
 | Line and branch coverage | 90% | bank 100% of 89 lines and 15 branches; top 100% of 381 lines and 123 branches | function-3 |
-| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-15, top-signoff-11 |
+| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-15, top-signoff-13 |
 | Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,261 um2 | bank-signoff-12, bank-signoff-15 |
 | Bank setup and hold, extracted | no violation | setup -30.2 ps at SS (`rst_n` to a write enable register; 78 endpoints); hold -6.7 ps at FF (`scan_in` to the first scan flops; 3 endpoints) | bank-signoff-12, bank-signoff-15 |
 | Bank routing, DRC and LVS | clean | 5 router markers, no short (cap of 15 iterations), one of them an M4 spacing that the deck finds through every bank copy at the top; deck clean in the windows it drew; LVS clean | bank-signoff-12, bank-signoff-15 |
 | Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS | bank-signoff-12, bank-signoff-15 |
 | Bank clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 59.6 ps from the mean (7 of 703 over); clock pin slew 30.6 ps, met; 42 pins over the slew limit at SS, worst 689 ps | bank-signoff-12, bank-signoff-15 |
-| Top setup and hold, extracted, bank views | no violation | setup +0.9 ps at SS, met; func hold met at SS (+12.2 ps), TT (+6.0 ps) and FF (+1.5 ps); shift hold -3.7 ps at SS, -5.8 ps at TT, -6.8 ps at FF (`axi_wdata` to the AXI row words; 6, 10 and 16 endpoints) | top-signoff-11 |
-| Top routing, DRC and LVS | clean | router: no violation after 9 iterations; routing check clean; deck 2 M4 spacing markers (M4.S.1), the bank's own; LVS clean | top-signoff-11 |
-| Top static IR drop at SS, bump map | 1.2% | 1.05% on VDD, 0.78% on VSS, 0.15% and 0.22% on the sensor's rails; worst at a clock repeater of `u_bank_nw`'s clock pin | top-signoff-11 |
-| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,710 um2 | top-signoff-11 |
-| Top clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers within 20.7 ps of the mean at SS, met; clock pin slew 62.3 ps at TT on 4 pins (a leaf of the sensor clock's tree); no pin over the slew limit (worst 319.3 ps at SS) | top-signoff-11 |
-| Flat timing, both levels, extracted | no violation | func setup -13.8 ps at SS (`core_reset_n` to a bank write enable register), hold -63.3 ps at SS, -45.0 ps at TT, -35.2 ps at FF (bank result pins to the E9 registers); shift setup +337.4 ps, hold -63.3 ps at SS, -35.2 ps at FF | flat-9 |
-| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 706.4 ps (the E9 registers), 255.7 ps | flat-9 |
-| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 499.5 to 512.7 ps in three placements, 532.0 ps at `u_bank_sw`'s `rst_n`; outputs 442.1 to 485.7 ps, met | flat-9 |
-| Sensor pins, setup and hold | no violation | met at SS, TT and FF; hold +164.1 ps at SS, +17.8 ps at FF | flat-9 |
-| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed; SLVT 8.0% of the cells | targets-9 |
-| Scan chains | 4 per bank, 4 in the spine | all 20 of the top shifted through the routed netlists (scan-9); the bank's 4 in scan-7 | scan-9, scan-7 |
-| Four-state reset simulation | no control output unknown | none in the RTL run (xcheck-7) nor in the final netlists' run of both levels (xcheck-9; `xcheck-gates` is not part of `make signoff`) | xcheck-7, xcheck-9 |
-| Hand-off views | every view built and read back | all 19 views of both levels and the sensor | handoff-8 |
+| Top setup and hold, extracted, bank views | no violation | setup +4.0 ps at SS, met; func hold +20.4 ps at SS, +17.8 ps at TT, -0.1 ps at FF (`key_data[103]` to its ingress register, 1 endpoint); shift hold met (+11.1, +8.0 and +0.1 ps) | top-signoff-13 |
+| Top routing, DRC and LVS | clean | router: no violation after 10 iterations; routing check clean; deck 2 M4 spacing markers (M4.S.1), the bank's own; LVS clean | top-signoff-13 |
+| Top static IR drop at SS, bump map | 1.2% | 1.05% on VDD, 0.75% on VSS, 0.15% and 0.22% on the sensor's rails; worst at a clock repeater of `u_bank_nw`'s clock pin | top-signoff-13 |
+| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,771 um2 | top-signoff-13 |
+| Top clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers within 18.1 ps of the mean at SS, met; clock pin slew 32.6 ps at TT, met; 1 pin over the slew limit at SS (332.1 ps at an inverter 84 um from its scan flop driver), none at TT and FF | top-signoff-13 |
+| Flat timing, both levels, extracted | no violation | func setup -5.2 ps at SS (inside the banks, a write target register to a write enable register); hold +19.5 ps at SS, +10.8 ps at TT, -11.1 ps at FF (a station into `u_bank_nw`'s input registers); shift setup met, hold +19.5 ps at SS, -28.0 ps at FF (`clk_core` to `clk_axi_out`) | flat-10 |
+| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 618.9 ps (a table SRAM of `u_bank_nw`), 173.2 ps | flat-10 |
+| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 473.9 to 484.7 ps, outputs 523.2 to 538.5 ps, met in all four | flat-10 |
+| Sensor pins, setup and hold | no violation | met at SS, TT and FF; hold +188.6 ps at SS, +25.4 ps at FF | flat-10 |
+| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed; SLVT 7.9% of the cells | targets-10 |
+| Scan chains | 4 per bank, 4 in the spine | all 20 of the top shifted through the routed netlists (scan-10); the bank's 4 in scan-7 | scan-10, scan-7 |
+| Four-state reset simulation | no control output unknown | none in the RTL run (xcheck-7) nor in the final netlists' run of both levels (xcheck-10; `xcheck-gates` is not part of `make signoff`) | xcheck-7, xcheck-10 |
+| Hand-off views | every view built and read back | all 19 views of both levels and the sensor | handoff-9 |
 
 ## What is open
 
@@ -92,16 +95,11 @@ a colon there.
   bank's own fault: a router patch on `u_table[15].read_data[198]` 18 nm
   from a VDD stack pad, in every bank copy. It belongs to the bank's
   routing row.
-- Top shift hold. -6.8 ps at FF from `axi_wdata` to the AXI row words,
-  which stand 47 ps after the shift clock's mean where the ports' shift
-  budget starts.
-- Top clock pin slew. 62.3 ps at TT on 4 registers of one leaf of the
-  sensor clock's tree, which spans 82 um of the spine.
-- For both, commit 09ad3c0 repairs the ports' paths in the shift-mode hold
-  stage and splits the sensor tree's long leaves. Its build (top-route-11)
-  met timing at global route, but its router still had 28 markers after 9
-  iterations when it was stopped, so these changes are not signed off and
-  the figures above are top-route-10's.
+- Top hold and slew. Functional hold -0.1 ps at FF on the port
+  `key_data[103]` into its ingress register, which the repair after global
+  routing met by 19.1 ps; one pin over the slew limit by 12 ps at SS, an
+  inverter 84 um from its driving scan flop, which the post-route ECO may
+  not resize.
 - Bank timing. Setup -30.2 ps at SS from the port `rst_n`; hold -6.7 ps at
   FF on 3 endpoints. A probe ECO that inserts a repeater and hold buffers
   and routes only the changed nets (bank-eco-x2) took the hold to -0.5 ps
@@ -113,13 +111,17 @@ a colon there.
   registers up to 60 ps from their mean. Cutting long wires in the repair
   after global routing (bank-route-11) did not reach the worst net and its
   route brought a short, so it is not kept.
-- Flat timing and the clock tree across both levels. Hold -63.3 ps at SS at
-  the best-of-four's E9 registers, insertion 706.4 ps at them against
-  595 ps, and skew 255.7 ps against 100 ps (flat-9). The bank's views put
-  its registers 330.9 ps after its clock pin at SS, the flat netlist 268 to
-  274 ps; the spine is balanced to the views, and the E9 registers hang a
-  further 138 ps late. Setup -13.8 ps at SS on `core_reset_n` into a bank,
-  whose `rst_n` input is 12 ps over its budget in `u_bank_sw`'s place.
+- Flat timing and the clock tree across both levels. Insertion 618.9 ps at
+  a bank's table SRAM against 595 ps, and skew 173.2 ps against 100 ps: the
+  banks' own trees clock their SRAMs over a window of about 160 ps. Hold -11.1 ps at
+  FF into `u_bank_nw`'s inputs and -28.0 ps in shift at `clk_axi_out`, and
+  setup -5.2 ps inside the banks (flat-10). The spine came 25 to 37 ps
+  before the banks where the balance aimed it at them: the 172 um net from
+  the spine's delay chain to its tree root routed 44 ps faster than in the
+  build before, and the balance times it on placement wires.
+- Bank views. A timing view gives each output one clock-to-output arc, the
+  latest register's, so the top read hold from the banks' outputs 33 ps
+  better than flat timing on the same path; the flat check is the guard.
 - Levels. The bank that the top was built with does not pass its own
   sign-off, and neither level has been rebuilt from a clean checkout since
   the stations (the next release run).
