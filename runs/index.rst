@@ -1452,6 +1452,17 @@ diagnosis and the fix.
      - 2 (deck, the bank's)
      - 2,771
      - :doc:`views_pass`
+   * - top-signoff-13
+     - ``ember_pcl``
+     - b75175e
+     - ``signoff run`` whole on top-route-12 with the corrected pending list, recorded: SIGNOFF OPEN (DRC, slack, electrical, levels)
+     - +4.0
+     - 0
+     - -0.1 (func, FF); shift met
+     - 0
+     - 2 (deck, the bank's)
+     - 2,771
+     - :doc:`views_pass`
    * - flat-10
      - both
      - a4cf179

@@ -117,7 +117,9 @@ top-signoff-12 and top-signoff-13
 top-signoff-12 (``--record``) ended SIGNOFF FAIL on the pending list (the
 clock row, under which nothing failed any more) and on one pin over the
 slew limit that no row covered. With the pending list corrected,
-top-signoff-13 ran on the same database; the figures are the same:
+top-signoff-13 (``--record``, commit b75175e) ran on the same database
+and ends SIGNOFF OPEN on DRC, slack, electrical and levels, with the same
+figures:
 
 .. list-table::
    :header-rows: 1
