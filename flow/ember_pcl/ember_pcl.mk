@@ -219,7 +219,10 @@ $(eval $(call flow_stage,$(TOP_STAMPS),grt,\
 # met and missed by up to 11.8 ps at FF after routing (top-signoff-9). A
 # last setup session at the slow corner then repairs what the hold buffers
 # took.
-TOP_GRT_REPAIR_VARS := GRT_HOLD_MARGIN=20
+# The slew margin is 30% here (20% in the earlier stages): see the session's
+# script for the net that routing took 12 ps over the limit.
+# The hold fallback takes only endpoints with 500 ps of setup slack.
+TOP_GRT_REPAIR_VARS := GRT_HOLD_MARGIN=20 GRT_SLEW_MARGIN=30 GRT_FALLBACK_SETUP=500
 TOP_GRT_REPAIR_DONE := $(TOP_RESULTS)/5_1_2_grt_repair
 top_grt_session = $$(TOP_ORFS) run RUN_SCRIPT=flow/scripts/top_grt_repair.tcl \
     RUN_LOG_NAME_STEM=5_1_2_grt_$(1)_$(2)$(3) CORNERS=$(2) GRT_REPAIR=$(1) \

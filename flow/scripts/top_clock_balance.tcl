@@ -235,11 +235,63 @@ proc top_chain {} {
   }
   return $chain
 }
-set changes 0
+# Repeaters along the root net
+# The tree stage builds the chain at the clock port, so its last buffer
+# (spine_clock_delay_1) drove the spine's tree root, clkbuf_0_clk_core,
+# 172 um up the spine over one wire without a non-default rule. The stage
+# estimated that wire and the root buffer behind it at 99.8 ps on M5
+# (137.7 ps of slew at the root's input); sign-off's extraction read
+# 80.2 ps on top-route-12, and top-route-10's routing of the same net
+# 116.2 ps. That one wire moved the whole spine against the banks by up to
+# 40 ps from one route to the next, and left the spine's registers 25 to
+# 37 ps before the banks' flat (flat-10), where this stage had put them
+# 4.8 ps after. The chain's buffers are therefore spread evenly along the
+# line from the port to the root, so that no segment is longer than the
+# wire divided among them (about 30 um for five buffers), whose delay is
+# small and hardly depends on the layers that the router chooses. The
+# chain is spread again after each buffer that the balance takes out or
+# adds, before it is timed.
+set chain_anchor [[lindex $chain end] getLocation]
+set chain_root ""
+foreach iterm [[[[lindex $chain 0] findITerm Y] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    set chain_root [$iterm getInst]
+  }
+}
+if {$chain_root eq ""} {
+  error "top_clock_balance: the delay chain drives no tree root"
+}
+proc top_spread_chain {anchor root} {
+  set chain [top_chain]
+  set count [llength $chain]
+  lassign $anchor ax ay
+  lassign [$root getLocation] rx ry
+  set index 0
+  foreach buffer $chain {
+    incr index
+    # spine_clock_delay_1 stands nearest the root, the highest number
+    # nearest the port
+    set fraction [expr {double($count - $index + 1) / ($count + 1)}]
+    $buffer setLocation [expr {int($ax + ($rx - $ax) * $fraction)}] [expr {int($ay + ($ry - $ay) * $fraction)}]
+    $buffer setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+  return [format "%d buffers about %.1f um apart" $count \
+    [expr {(abs($rx - $ax) + abs($ry - $ay)) / 1000.0 / ($count + 1)}]]
+}
+puts [format "top_clock_balance: root net from (%.1f, %.1f) to %s at (%.1f, %.1f) um, %.1f ps from the chain's last buffer to the root's output on placement wires" \
+  [expr {[lindex $chain_anchor 0] / 1000.0}] [expr {[lindex $chain_anchor 1] / 1000.0}] [$chain_root getName] \
+  [expr {[lindex [$chain_root getLocation] 0] / 1000.0}] [expr {[lindex [$chain_root getLocation] 1] / 1000.0}] \
+  [expr {[top_arrival [$chain_root getName]/Y] - [top_arrival [[lindex $chain 0] getName]/Y]}]]
+puts "top_clock_balance: chain spread, [top_spread_chain $chain_anchor $chain_root]"
+puts [format "top_clock_balance: %.1f ps from the chain's last buffer to the root's output after the spread" \
+  [expr {[top_arrival [$chain_root getName]/Y] - [top_arrival [[lindex $chain 0] getName]/Y]}]]
+
+set changes 1
 set offset [expr {[top_mean $core_pins] - [balance_banks $bank_tree]}]
 puts [format "top_clock_balance: spine core registers %.1f ps after the banks' registers (bank's own tree %.1f ps), chain of %d buffers" \
   $offset $bank_tree [llength $chain]]
-while {abs($offset) > $::env(BALANCE_TOLERANCE) && $changes < 12} {
+while {abs($offset) > $::env(BALANCE_TOLERANCE) && $changes < 13} {
   set chain [top_chain]
   set first [lindex $chain end]
   if {$offset > 0} {
@@ -276,6 +328,7 @@ while {abs($offset) > $::env(BALANCE_TOLERANCE) && $changes < 12} {
     set undo [list add $name]
   }
   incr changes
+  puts "top_clock_balance: chain spread, [top_spread_chain $chain_anchor $chain_root]"
   set previous $offset
   set offset [expr {[top_mean $core_pins] - [balance_banks $bank_tree]}]
   puts [format "top_clock_balance: %s %s, spine core registers now %.1f ps after the banks'" \
@@ -288,7 +341,45 @@ while {abs($offset) > $::env(BALANCE_TOLERANCE) && $changes < 12} {
 if {$changes} {
   detailed_placement
   global_connect
+  estimate_parasitics -placement
 }
+
+# The AXI divider's tap
+# The tree stage hangs the divider's repeaters on the chain net that brings
+# the AXI registers to the core registers' mean, with the chain at the port.
+# Spread along the root net, the chain carries that tap up the spine and
+# back: on top-route-12's tree the AXI registers then came 96.8 ps after
+# the core registers on placement wires (32.3 ps without the spread), and
+# the core to AXI paths lose that much hold. The divider's feed moves to
+# the chain net, or the port's net, that brings the AXI registers nearest
+# the core registers' mean.
+set divider_feed [[$block findInst axi_divider_clock_repeater_1] findITerm A]
+if {$divider_feed eq "NULL"} {
+  error "top_clock_balance: the AXI divider's first clock repeater was not found"
+}
+set original [$divider_feed getNet]
+set before [expr {[top_mean $axi_pins] - [top_mean $core_pins]}]
+set candidates [list [[[lindex [top_chain] end] findITerm A] getNet]]
+foreach buffer [top_chain] {
+  lappend candidates [[$buffer findITerm Y] getNet]
+}
+set best $original
+set best_error [expr {abs($before)}]
+foreach net $candidates {
+  $divider_feed disconnect
+  $divider_feed connect $net
+  estimate_parasitics -placement
+  set error [expr {abs([top_mean $axi_pins] - [top_mean $core_pins])}]
+  if {$error < $best_error} {
+    set best $net
+    set best_error $error
+  }
+}
+$divider_feed disconnect
+$divider_feed connect $best
+estimate_parasitics -placement
+puts [format "top_clock_balance: AXI divider fed from %s instead of %s, AXI registers %.1f ps after the core registers (%.1f ps before)" \
+  [$best getName] [$original getName] [expr {[top_mean $axi_pins] - [top_mean $core_pins]}] $before]
 
 # Result capture
 # The best-of-four's E9 registers capture the banks' result pins. In

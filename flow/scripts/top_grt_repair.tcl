@@ -14,8 +14,9 @@
 # -200.6 ps, and repaired it to +10.0 ps with 156 buffers.
 #
 # Environment, beside the flow's: CORNERS (one corner), GRT_REPAIR (setup
-# or hold), GRT_HOLD_MARGIN (ps), GRT_REPAIR_DONE (the file left behind on
-# success).
+# or hold), GRT_HOLD_MARGIN (ps), GRT_SLEW_MARGIN (percent),
+# GRT_FALLBACK_SETUP (ps, see the hold fallback), GRT_REPAIR_DONE (the file
+# left behind on success).
 source $::env(SCRIPTS_DIR)/load.tcl
 
 if {[llength $::env(CORNERS)] != 1} {
@@ -56,12 +57,63 @@ lassign [grt_repair_figures "$corner corner before the $kind repair"] hold_befor
 # a BUFx10) that this session had timed inside the limit with its margin,
 # and 357 ps on _09436_/A behind a 169 um one (wire3372); both nets come
 # from range checkers' registers at the spine's south end (top-signoff-9).
+#
+# The slew margin here is GRT_SLEW_MARGIN, wider than the earlier stages'.
+# top-signoff-12 read 332.1 ps of slew at SS on _10899_/A, at the end of an
+# 84 um net from a scan flop (u_ingress.search_key[78], an SDFHx1, which
+# repair may not resize): this session had estimated that pin at 242.5 ps
+# with 15.8 fF of wire, inside the 20% margin (256 ps), and the routed net
+# carried 21.7 fF. A margin of 30% (224 ps) covers that ratio of routed to
+# estimated slew.
 global_route -start_incremental
 if {$kind eq "setup"} {
-  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 150 -verbose
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -max_wire_length 150 -verbose
   repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
 } else {
   repair_timing -hold -hold_margin $::env(GRT_HOLD_MARGIN) -setup_margin 0 -verbose
+
+  # Endpoints that the repair leaves
+  # On top-route-13's global route the repair stopped with RSZ-0064 at
+  # -8.1 ps, worst at the sensor's trim pins, after 1,150 passes in which
+  # its buffers on those paths no longer helped; the trim registers' paths
+  # have over 9 ns of setup slack. Each endpoint still short of the margin,
+  # whose setup slack in this corner is at least GRT_FALLBACK_SETUP ps, gets
+  # BUFx2 cells in series ahead of its pin, about 11 ps each at FF, up to
+  # four, enough to reach the margin.
+  set fallback 0
+  if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+    set buffer_cell [get_lib_cells */BUFx2_ASAP7_75t_R]
+    if {[llength $buffer_cell] == 0} {
+      error "top_grt_repair: BUFx2_ASAP7_75t_R not found for the hold fallback"
+    }
+    # The endpoints are read first: an edit frees the paths.
+    set short {}
+    set seen [dict create]
+    foreach path [find_timing_paths -path_delay min -slack_max $::env(GRT_HOLD_MARGIN) \
+                    -group_path_count 200 -endpoint_path_count 1] {
+      set name [get_full_name [$path pin]]
+      if {![dict exists $seen $name]} {
+        dict set seen $name 1
+        lappend short [list [$path pin] [sta::time_sta_ui [$path slack]]]
+      }
+    }
+    foreach entry $short {
+      lassign $entry pin slack
+      set setup [get_property $pin slack_max]
+      if {$setup eq "" || $setup < $::env(GRT_FALLBACK_SETUP)} {
+        continue
+      }
+      set count [expr {min(4, int(ceil(($::env(GRT_HOLD_MARGIN) - $slack) / 11.0)))}]
+      for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell [lindex $buffer_cell 0] -load_pins $pin \
+          -buffer_name hold_fallback_$fallback
+        incr fallback
+      }
+      puts [format "top_grt_repair: %s, hold %.1f ps (setup %.1f ps), %d buffers ahead of it" \
+        [get_full_name $pin] $slack $setup $count]
+    }
+  }
+  puts "top_grt_repair: $fallback buffers from the hold fallback"
 }
 detailed_placement
 check_placement
