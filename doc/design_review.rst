@@ -46,9 +46,15 @@ Faults in the plan
        On the routed top the AXI registers' mean arrival is 548.0 ps at SS
        against the boundary registers' 512.4 ps (top-signoff-5). In
        shift, the test clock muxes now tap the core tree where the AXI and
-       sensor registers meet the core mean (top-route-8). Flat insertion
-       is 618.9 ps at a table SRAM of a bank, over 595 ps (flat-10, open;
-       706.4 ps at the best-of-four's E9 registers in flat-9).
+       sensor registers meet the core mean (top-route-8). With the delay
+       chain spread along the spine's root net, the clock balance moves the
+       divider's feed to the chain net that brings the AXI registers
+       nearest the core mean: 7.8 ps after it on placement wires, and
+       476.9 ps at SS against the boundary registers' 489.8 ps on the
+       routed top (top-signoff-15; 496.6 ps against 457.3 ps in
+       release-2's top-signoff-14, built without the spread). Flat
+       insertion is 632.1 ps at a table SRAM of a bank, over 595 ps
+       (flat-11, open; 621.2 ps in flat-12, 618.9 ps in flat-10).
    * - R7
      - A 1.4% top share of the 2% IR budget is short of the 1.67% that the
        top needs at a 50 um bump pitch.
@@ -62,7 +68,7 @@ Faults in the plan
        them 2.7 um apart (bank-signoff-4, and again in bank-signoff-12 and
        bank-signoff-15), within 0.8%; the top drops 1.05% on VDD, 0.78% on
        VSS and 0.15% and 0.22% on the sensor's rails, within 1.2%
-       (top-signoff-11; 1.05% and 0.75% in top-signoff-13; 1.09% in
+       (top-signoff-11; 1.07% and 0.68% in top-signoff-14, 1.05% and 0.75% in top-signoff-13; 1.09% in
        top-signoff-9, 0.78% on VDD in
        top-signoff-8, before the bank stations).
 

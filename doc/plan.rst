@@ -508,9 +508,10 @@ AXI row words' 32 byte gates, drives its registers without a tree of their
 own and is an ICGx4: as ICGx1 cells the range checkers' gates gave their
 registers 76.9 ps of clock pin slew at TT against 60 ps (top-signoff-9).
 A spine gate's tap is chosen with its wire counted. Flat insertion
-is 618.9 ps, over the 595 ps limit, at a table SRAM of ``u_bank_nw``, with
-173.2 ps of skew between the banks' earliest and latest SRAMs (flat-10;
-706.4 ps and 255.7 ps at the E9 registers in flat-9). The skew limit
+is 621.2 ps, over the 595 ps limit, at a table SRAM of ``u_bank_nw``, with
+164.3 ps of skew between the banks' earliest and latest SRAMs (flat-12 on
+top-route-13; 618.9 ps and 173.2 ps in flat-10, 632.1 ps and 185.0 ps in
+release-2's flat-11). The skew limit
 is 100 ps flat across both levels.
 
 Insertion budget
@@ -530,28 +531,38 @@ the ``clk_core`` port, with the figures of the last routed pass.
      - Last routed pass
    * - port to each bank's clock pin (trunk, repeaters, delay buffers)
      - 200 ps
-     - 223.4 to 236.0 ps (flat-10, at the first buffers behind the pin)
+     - 231.2 to 238.7 ps (flat-12, top-route-13)
    * - bank pin to the bank's registers' mean
      - 345 ps
-     - 268.4 to 273.9 ps flat (flat-10); 286.1 ps in the release-1
+     - 268.2 to 273.9 ps flat (flat-12); 286.1 ps in the release-1
        bank's own views (bank-views-16), which the clock balance aims at,
        11.1 ps of it the wire from the pin to the first buffer
    * - bank registers' mean
      - 545 ps
-     - 492.7 to 504.5 ps over the four banks (flat-10)
+     - 504.6 to 506.9 ps over the four banks (flat-12)
    * - window for every register, gated group, SRAM and port register
      - 495 to 595 ps
-     - 445.7 ps (a table SRAM of ``u_bank_ne``) to 618.9 ps (a table
-       SRAM of ``u_bank_nw``) (flat-10)
+     - 456.8 ps (a table SRAM of ``u_bank_sw``) to 621.2 ps (a table
+       SRAM of ``u_bank_nw``) (flat-12)
 
-The spine's delay chain stands at the south port and drives the spine's
-tree root 172 um north on one net without a non-default rule. The clock
-balance times that net on placement wires, and its routed delay moved by
-44 ps between two routes of the same placement (116.2 ps flat in
-top-route-10, 71.7 ps in top-route-12), which put the spine's registers
-25 to 37 ps before the banks' in flat-10 where the balance had aimed them
-within 5 ps. Its delay is to be fixed by the layout (repeaters along it, or
-a layer range) rather than left to the router.
+The spine's delay chain starts at the south port and drives the spine's
+tree root 172 um north. Built at the port, its last buffer drove the root
+over one wire without a non-default rule, which the clock balance timed on
+placement wires; that wire's routed delay moved by 44 ps between two routes
+of the same placement (116.2 ps flat in top-route-10, 71.7 ps in
+top-route-12), and put the spine's registers 25 to 37 ps before the banks'
+in flat-10 where the balance had aimed them within 5 ps. The clock balance
+now spreads the chain's buffers evenly along the line from the port to the
+root, about 22 um apart for seven buffers, so that each segment's delay is
+small and hardly depends on the layers that the router takes: on
+top-route-12's tree the estimate from the chain's last buffer to the root's
+output fell from 99.8 to 32.1 ps. The AXI divider's feed then moves to the
+chain net that brings the AXI registers nearest the core mean (7.8 ps after
+it in top-route-13). Flat, top-route-13 put the banks' registers at 504.6
+to 506.9 ps and the spine's at 489.9 ps, 15 to 17 ps before them (25 to
+37 ps in flat-10, 37 to 60 ps in release-2's flat-11, built without the
+spread), met every bank port budget, and left hold at FF into the banks'
+inputs at -3.5 ps (flat-12).
 
 The window is the bank mean plus 50 ps and minus 50 ps, which gives 100 ps
 of skew at most and leaves 50 ps between the bank mean and the 595 ps

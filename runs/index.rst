@@ -1507,6 +1507,116 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`views_pass`
+   * - release-2
+     - both
+     - 95f55ef
+     - ``make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` from a clean clone with an empty build folder, 208 minutes: a step failed (signoff-bank, signoff-top, own-checks)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release2_pass`
+   * - bank-signoff-16 (release-2)
+     - ``pcl_bank``
+     - 95f55ef
+     - ``signoff run`` whole, recorded: SIGNOFF OPEN (routing, slack, clocks, electrical); the same figures as bank-signoff-15
+     - -30.2
+     - -943
+     - -6.7 (FF)
+     - 0
+     - 5 (router, cap of 15)
+     - 2,261
+     - :doc:`release2_pass`
+   * - top-signoff-14 (release-2)
+     - ``ember_pcl``
+     - 95f55ef
+     - ``signoff run`` whole, recorded: SIGNOFF FAIL (a stale pending row for electrical; open DRC, slack, levels); router converged in 13 iterations, 2,494 hold buffers after global routing, 225 ECO swaps
+     - +1.1
+     - 0
+     - -6.1 (func and shift, FF, 49 endpoints)
+     - 0
+     - 2 (deck, the bank's)
+     - 2,816
+     - :doc:`release2_pass`
+   * - flat-11, scan-11, xcheck-11, targets-11 (release-2)
+     - both
+     - 95f55ef
+     - own checks inside release-2: scan, four-state and targets PASS (SLVT 7.9%); flat FAIL (insertion 632.1 ps, skew 185.0 ps, bank output budgets missed in four placements, spine 37 to 60 ps before the banks)
+     - -5.3
+     - -16.3
+     - -24.6 (FF), shift -36.5 (FF)
+     - \-
+     - \-
+     - \-
+     - :doc:`release2_pass`
+   * - handoff-10
+     - both
+     - 95f55ef
+     - ``make handoff`` on release-2's build: all 19 views built and read back
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release2_pass`
+   * - release-bank-2
+     - ``pcl_bank``
+     - 95f55ef
+     - ``signoff run --release`` on release-2's bank: SIGNOFF FAIL (routing, slack, clocks, electrical)
+     - -30.2
+     - -943
+     - -6.7 (FF)
+     - 0
+     - 5 (router)
+     - 2,261
+     - :doc:`release2_pass`
+   * - release-top-2
+     - ``ember_pcl``
+     - 95f55ef
+     - ``signoff run --release`` on release-2's top: SIGNOFF FAIL (DRC, slack, electrical, levels)
+     - +1.1
+     - 0
+     - -6.1 (FF)
+     - 0
+     - 2 (deck, the bank's)
+     - 2,816
+     - :doc:`release2_pass`
+   * - top-route-13
+     - ``ember_pcl``
+     - ab59858
+     - from top-route-12's tree stage: clock balance with the chain spread along the root net, global route (317 hold buffers), detailed route (14 iterations, 0 markers), post-route ECO (129 swaps)
+     - -0.9 (ECO session)
+     - -0.9
+     - -1.1 (FF, ECO session)
+     - 0
+     - 0 (router)
+     - 2,783
+     - :doc:`release2_pass`
+   * - top-signoff-15
+     - ``ember_pcl``
+     - ab59858
+     - ``signoff run`` whole on top-route-13, not recorded: SIGNOFF FAIL (the stale electrical row; open DRC, slack, levels); no pin over the slew limit
+     - -0.85
+     - -0.85
+     - func met (+4.4 at FF); shift -5.2 (TT)
+     - 0
+     - 2 (deck, the bank's)
+     - 2,783
+     - :doc:`release2_pass`
+   * - flat-12
+     - both
+     - ab59858
+     - flat timing on top-signoff-15 and bank-signoff-15; every bank port budget met; insertion 621.2 ps, skew 164.3 ps; spine 15 to 17 ps before the banks
+     - -5.2
+     - -17.2
+     - -3.5 (FF), shift -20.6 (FF), -2.4 (SS)
+     - \-
+     - \-
+     - \-
+     - :doc:`release2_pass`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

@@ -11,79 +11,79 @@ thermal and droop sensor interface. A result leaves 12 cycles after its key.
 
 ![Routed top: four banks around the spine, M2 to M7](doc/images/ember_pcl_routed.png)
 
-The routed top above is drawn from its GDS (top-route-12, signed off as
-top-signoff-13), with the four routed banks of release-1 merged in.
+The routed top above is drawn from its GDS (release-2, signed off as
+top-signoff-14), with the four routed banks merged in.
 
 The design is **not signed off**, and release 1.0 is not declared.
-Closure has not ended (see `signoff/pending`), and the top has not been
-rebuilt from a clean checkout since the changes below.
+Closure has not ended (see `signoff/pending`).
 
-The last release run, release-1, built both levels from a clean checkout of
-commit b83a835 with an empty build folder (`make signoff`, 201 minutes on 8
-threads). Since then the spare pipeline cycle holds a station register
-beside each bank's pins (commit 0a39bc5, latency 12), and the top was
-rebuilt on release-1's bank several times. The last rebuild, top-route-12
-(commit a4cf179), starts from top-route-11's clock tree (commit 09ad3c0:
-sensor clock leaves split, AXI write data shift hold repaired) and balances
-the clock to the bank's corrected views: the views had counted the bank's
-own port driving cell into its clock and output arcs, 45 ps at SS, so the
-spine had been balanced to a bank clock 45 ps too late, and the
-best-of-four's E9 capture registers now hang two buffers below their
-leaves instead of five. Against top-signoff-11, top-signoff-13 has shift
-hold met (-6.8 ps at FF before), clock pin slew met (62.3 ps on 4 pins),
-setup +4.0 ps (+0.9 ps), and newly one pin 12 ps over the slew limit and
-functional hold -0.1 ps at FF on one port path. Flat (flat-10 against
-flat-9): hold at the E9 registers met (-63.3 ps at SS), every bank port
-budget met, insertion 618.9 ps (706.4 ps), skew 173.2 ps (255.7 ps), setup
--5.2 ps (-13.8 ps), hold -11.1 ps at FF at one bank's inputs. See [the
-tenth pass's record](runs/views_pass.rst).
+The last release run, release-2, built both levels from a clean checkout of
+commit 95f55ef with an empty build folder (`make signoff`, 208 minutes on 8
+threads), and `signoff run --release` then failed at both levels
+(release-bank-2, release-top-2). The bank came out the same as release-1's
+to the bit. The top met setup, clock and slew limits, and missed hold at FF
+by 6.1 ps from the north-west station into its bank's key pins; its sign-off
+run failed on a pending row for slew pins that this build no longer has.
+Flat, the spine's registers took their clock 37 to 60 ps before the banks'.
+
+The cause is the net from the spine's delay chain, built at the clock
+port, to the spine's tree root 172 um north: the clock balance times it on
+placement wires, and its routed delay moves by tens of picoseconds from
+one route to the next. Since release-2 the balance spreads the chain's
+buffers along that line and re-taps the AXI divider, and the repair after
+global routing takes a wider slew margin and gives endpoints that its hold
+repair leaves a few buffers (commit ab59858). Rebuilt from top-route-12's
+clock tree with those changes, top-route-13 needed 317 hold buffers where
+release-2 needed 2,494; its sign-off run (top-signoff-15, not recorded)
+has func hold met at every corner and no pin over the slew limit, setup
+0.85 ps short on one endpoint, and shift hold up to 5.2 ps short at the AXI
+write data ports; flat (flat-12), the spine stands 15 to 17 ps before the
+banks, every bank port budget is met and hold at FF into the banks is
+-3.5 ps. It has not been built from a clean checkout. See [the eleventh
+pass's record](runs/release2_pass.rst).
 
 Closed at both levels: function, coverage, mutants, equivalence, gate-level
-simulation, static drop and LVS; routing at the top; the top's setup, shift
-hold, clock pin slew and port register skew; flat, the bank port budgets in
-all four placements and the sensor pins.
+simulation, static drop and LVS; routing at the top; the top's setup, clock
+pin slew, port register skew and slew limit; the sensor pins.
 
 The RTL was frozen at commit c3dd035. The one change since, the bank
 stations, has its reason from flat-7 in its commit message.
 
 ## Targets and results
 
-The bank's figures come from release-1's bank (built at commit b83a835,
-bank-signoff-12, record [runs/release_pass.rst](runs/release_pass.rst)),
-signed off again with the same figures at commit c1d1166 (bank-signoff-15).
-The top's and the flat figures come from commit a4cf179 on that bank, with
-its views rebuilt at that commit (bank-views-16): top-signoff-13 and the own
-checks flat-10, targets-10, scan-10, xcheck-10 and handoff-9 on
-top-route-12 (record [runs/views_pass.rst](runs/views_pass.rst)). All runs
+The figures come from release-2 (commit 95f55ef, both levels built from a
+clean checkout): bank-signoff-16 and top-signoff-14 and the own checks
+flat-11, targets-11, scan-11 and xcheck-11 inside it, and handoff-10 on its
+build (record [runs/release2_pass.rst](runs/release2_pass.rst)). All runs
 are listed in [runs/index.rst](runs/index.rst). Line and branch coverage
-are from function-3 (commit bcaddbc); the four-state RTL run (xcheck-7)
-from release-1.
+are from the same run's sign-off; the four-state run of the final
+netlists (`xcheck-gates`, not part of `make signoff`) is xcheck-10.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-15, top-signoff-13 (bench `+test=workload`) |
-| Key to result latency | at most 12 cycles | 12 (11 before the bank stations) | bank-signoff-15, top-signoff-13 |
-| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-15, top-signoff-13 |
-| Line and branch coverage | 90% | bank 100% of 89 lines and 15 branches; top 100% of 381 lines and 123 branches | function-3 |
-| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-15, top-signoff-13 |
-| Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,261 um2 | bank-signoff-12, bank-signoff-15 |
-| Bank setup and hold, extracted | no violation | setup -30.2 ps at SS (`rst_n` to a write enable register; 78 endpoints); hold -6.7 ps at FF (`scan_in` to the first scan flops; 3 endpoints) | bank-signoff-12, bank-signoff-15 |
-| Bank routing, DRC and LVS | clean | 5 router markers, no short (cap of 15 iterations), one of them an M4 spacing that the deck finds through every bank copy at the top; deck clean in the windows it drew; LVS clean | bank-signoff-12, bank-signoff-15 |
-| Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS | bank-signoff-12, bank-signoff-15 |
-| Bank clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 59.6 ps from the mean (7 of 703 over); clock pin slew 30.6 ps, met; 42 pins over the slew limit at SS, worst 689 ps | bank-signoff-12, bank-signoff-15 |
-| Top setup and hold, extracted, bank views | no violation | setup +4.0 ps at SS, met; func hold +20.4 ps at SS, +17.8 ps at TT, -0.1 ps at FF (`key_data[103]` to its ingress register, 1 endpoint); shift hold met (+11.1, +8.0 and +0.1 ps) | top-signoff-13 |
-| Top routing, DRC and LVS | clean | router: no violation after 10 iterations; routing check clean; deck 2 M4 spacing markers (M4.S.1), the bank's own; LVS clean | top-signoff-13 |
-| Top static IR drop at SS, bump map | 1.2% | 1.05% on VDD, 0.75% on VSS, 0.15% and 0.22% on the sensor's rails; worst at a clock repeater of `u_bank_nw`'s clock pin | top-signoff-13 |
-| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,771 um2 | top-signoff-13 |
-| Top clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers within 18.1 ps of the mean at SS, met; clock pin slew 32.6 ps at TT, met; 1 pin over the slew limit at SS (332.1 ps at an inverter 84 um from its scan flop driver), none at TT and FF | top-signoff-13 |
-| Flat timing, both levels, extracted | no violation | func setup -5.2 ps at SS (inside the banks, a write target register to a write enable register); hold +19.5 ps at SS, +10.8 ps at TT, -11.1 ps at FF (a station into `u_bank_nw`'s input registers); shift setup met, hold +19.5 ps at SS, -28.0 ps at FF (`clk_core` to `clk_axi_out`) | flat-10 |
-| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 618.9 ps (a table SRAM of `u_bank_nw`), 173.2 ps | flat-10 |
-| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 473.9 to 484.7 ps, outputs 523.2 to 538.5 ps, met in all four | flat-10 |
-| Sensor pins, setup and hold | no violation | met at SS, TT and FF; hold +188.6 ps at SS, +25.4 ps at FF | flat-10 |
-| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed; SLVT 7.9% of the cells | targets-10 |
-| Scan chains | 4 per bank, 4 in the spine | all 20 of the top shifted through the routed netlists (scan-10); the bank's 4 in scan-7 | scan-10, scan-7 |
-| Four-state reset simulation | no control output unknown | none in the RTL run (xcheck-7) nor in the final netlists' run of both levels (xcheck-10; `xcheck-gates` is not part of `make signoff`) | xcheck-7, xcheck-10 |
-| Hand-off views | every view built and read back | all 19 views of both levels and the sensor | handoff-9 |
+| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-16, top-signoff-14 (bench `+test=workload`) |
+| Key to result latency | at most 12 cycles | 12 (11 before the bank stations) | bank-signoff-16, top-signoff-14 |
+| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-16, top-signoff-14 |
+| Line and branch coverage | 90% | bank 100% of 89 lines and 15 branches; top 100% of 393 lines and 125 branches | bank-signoff-16, top-signoff-14 |
+| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-16, top-signoff-14 |
+| Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,261 um2 | bank-signoff-16 |
+| Bank setup and hold, extracted | no violation | setup -30.2 ps at SS (`rst_n` to a write enable register; 78 endpoints); hold -6.7 ps at FF (`scan_in` to the first scan flops; 3 endpoints) | bank-signoff-16 |
+| Bank routing, DRC and LVS | clean | 5 router markers, no short (cap of 15 iterations), one of them an M4 spacing that the deck finds through every bank copy at the top; deck clean in the windows it drew; LVS clean | bank-signoff-16 |
+| Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS | bank-signoff-16 |
+| Bank clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 59.6 ps from the mean (7 of 703 over); clock pin slew 30.6 ps, met; 42 pins over the slew limit at SS, worst 689 ps | bank-signoff-16 |
+| Top setup and hold, extracted, bank views | no violation | setup +1.1 ps at SS, met; func hold +23.6 ps at SS, +19.8 ps at TT, -6.1 ps at FF (`u_station_nw` key registers to `u_bank_nw`'s key pins, 49 endpoints); shift hold +13.9 and +10.9 ps at SS and TT, -6.1 ps at FF | top-signoff-14 |
+| Top routing, DRC and LVS | clean | router: no violation after 13 iterations; routing check clean; deck 2 M4 spacing markers (M4.S.1), the bank's own; LVS clean | top-signoff-14 |
+| Top static IR drop at SS, bump map | 1.2% | 1.07% on VDD, 0.68% on VSS, 0.15% and 0.22% on the sensor's rails; worst at a clock repeater of `u_bank_nw`'s clock pin | top-signoff-14 |
+| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,816 um2 | top-signoff-14 |
+| Top clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers within 19.9 ps of the mean at SS, met; clock pin slew 32.8 ps at TT, met; no pin over the slew limit (worst 311 ps at SS) | top-signoff-14 |
+| Flat timing, both levels, extracted | no violation | func setup -5.3 ps at SS (inside the banks, a write target register to a write enable register); hold +19.4 ps at SS, +10.8 ps at TT, -24.6 ps at FF (stations into the banks' inputs); shift setup met, hold +15.1 ps at SS, -36.5 ps at FF | flat-11 |
+| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 632.1 ps (a table SRAM of `u_bank_nw`), 185.0 ps | flat-11 |
+| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 485.2 to 518.3 ps, met; outputs 563.8 to 584.3 ps, missed in all four | flat-11 |
+| Sensor pins, setup and hold | no violation | met at SS, TT and FF; hold +185.7 ps at SS, +22.2 ps at FF | flat-11 |
+| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed; SLVT 7.9% of the cells | targets-11 |
+| Scan chains | 4 per bank, 4 in the spine | the bank's 4 and all 20 of the top shifted through the final netlists | scan-11 |
+| Four-state reset simulation | no control output unknown | none in the RTL run (xcheck-11) nor in the final netlists' run of both levels (xcheck-10, on top-route-12; `xcheck-gates` is not part of `make signoff`) | xcheck-11, xcheck-10 |
+| Hand-off views | every view built and read back | all 19 views of both levels and the sensor | handoff-10 |
 
 ## What is open
 
@@ -95,11 +95,11 @@ a colon there.
   bank's own fault: a router patch on `u_table[15].read_data[198]` 18 nm
   from a VDD stack pad, in every bank copy. It belongs to the bank's
   routing row.
-- Top hold and slew. Functional hold -0.1 ps at FF on the port
-  `key_data[103]` into its ingress register, which the repair after global
-  routing met by 19.1 ps; one pin over the slew limit by 12 ps at SS, an
-  inverter 84 um from its driving scan flop, which the post-route ECO may
-  not resize.
+- Top hold. release-2: -6.1 ps at FF on 49 endpoints from the north-west
+  station's key registers into its bank's key pins (func and shift).
+  top-route-13 (current flow, not yet built from a clean checkout): func
+  hold met, shift hold up to 5.2 ps short from the port `axi_wdata[27]`
+  into the AXI row words, setup 0.85 ps short on one endpoint.
 - Bank timing. Setup -30.2 ps at SS from the port `rst_n`; hold -6.7 ps at
   FF on 3 endpoints. A probe ECO that inserts a repeater and hold buffers
   and routes only the changed nets (bank-eco-x2) took the hold to -0.5 ps
@@ -111,20 +111,23 @@ a colon there.
   registers up to 60 ps from their mean. Cutting long wires in the repair
   after global routing (bank-route-11) did not reach the worst net and its
   route brought a short, so it is not kept.
-- Flat timing and the clock tree across both levels. Insertion 618.9 ps at
-  a bank's table SRAM against 595 ps, and skew 173.2 ps against 100 ps: the
-  banks' own trees clock their SRAMs over a window of about 160 ps. Hold -11.1 ps at
-  FF into `u_bank_nw`'s inputs and -28.0 ps in shift at `clk_axi_out`, and
-  setup -5.2 ps inside the banks (flat-10). The spine came 25 to 37 ps
-  before the banks where the balance aimed it at them: the 172 um net from
-  the spine's delay chain to its tree root routed 44 ps faster than in the
-  build before, and the balance times it on placement wires.
+- Flat timing and the clock tree across both levels. Insertion 632.1 ps at
+  a bank's table SRAM against 595 ps, and skew 185.0 ps against 100 ps: the
+  banks' own trees clock their SRAMs over a window of about 160 ps
+  (flat-11; 621.2 and 164.3 ps in flat-12 on top-route-13). Setup -5.3 ps
+  inside the banks. In release-2 the spine came 37 to 60 ps before the
+  banks, so hold at FF into the banks' inputs missed by 24.6 ps and their
+  outputs missed the 560 ps budget in all four placements; with the spread
+  chain (flat-12) the spine stands 15 to 17 ps before them, every budget
+  is met, FF hold is -3.5 ps, and shift hold is -20.6 ps at FF at
+  `clk_axi_out` and -2.4 ps at SS at the AXI write data ports.
 - Bank views. A timing view gives each output one clock-to-output arc, the
   latest register's, so the top read hold from the banks' outputs 33 ps
   better than flat timing on the same path; the flat check is the guard.
 - Levels. The bank that the top was built with does not pass its own
-  sign-off, and neither level has been rebuilt from a clean checkout since
-  the stations (the next release run).
+  sign-off.
+- Release. `signoff run --release` fails at both levels on release-2
+  (release-bank-2, release-top-2): the release bars allow nothing open.
 
 ## Building and testing
 
@@ -140,8 +143,8 @@ bank, and the early sign-off run of each level. It takes about 20 minutes.
 sign-off command whole on the bank and then on the top, and runs the
 project's own checks. The bank's route runs beside the top's synthesis to
 clock tree, and the bank's sign-off run beside the top's route. From an
-empty build folder it took 201 minutes with `NUM_CORES=8 SIGNOFF_CORES=6`
-(release-1); the flow's default is `NUM_CORES=4`.
+empty build folder it took 208 minutes with `NUM_CORES=8 SIGNOFF_CORES=6`
+(release-2); the flow's default is `NUM_CORES=4`.
 
 | Target | What it does |
 | --- | --- |
