@@ -1617,6 +1617,28 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`release2_pass`
+   * - xcheck-12
+     - both
+     - 9577697
+     - ``make xcheck-gates`` on release-2's final netlists: PASS (15 outputs known from cycle 40)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release2_pass`
+   * - xcheck-13, scan-12, targets-12
+     - both
+     - 9577697
+     - four-state reset simulation, scan shift through the top's 20 chains and the target check on top-route-13 with release-1's bank: PASS (SLVT 8.0%)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release2_pass`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

@@ -202,3 +202,9 @@ FF hold at the banks' inputs went from -11.1 ps (TNS
 -413.8 ps) to -3.5 ps (TNS -18.0 ps), and the forwarded clock's shift hold
 from -28.0 to -20.6 ps. Shift hold at SS at the AXI write data ports is a
 new miss of 2.4 ps.
+
+After the records were written, the four-state reset simulation of the
+final netlists (``make xcheck-gates``, not part of ``make signoff``) passed
+on release-2's build (xcheck-12) and on top-route-13 with release-1's bank
+(xcheck-13), and scan shift through the top's 20 chains (scan-12) and the
+target check (targets-12, SLVT 8.0%) passed on top-route-13.

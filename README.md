@@ -57,7 +57,8 @@ flat-11, targets-11, scan-11 and xcheck-11 inside it, and handoff-10 on its
 build (record [runs/release2_pass.rst](runs/release2_pass.rst)). All runs
 are listed in [runs/index.rst](runs/index.rst). Line and branch coverage
 are from the same run's sign-off; the four-state run of the final
-netlists (`xcheck-gates`, not part of `make signoff`) is xcheck-10.
+netlists (`xcheck-gates`, not part of `make signoff`) is xcheck-12, on
+the same build.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -82,7 +83,7 @@ netlists (`xcheck-gates`, not part of `make signoff`) is xcheck-10.
 | Sensor pins, setup and hold | no violation | met at SS, TT and FF; hold +185.7 ps at SS, +22.2 ps at FF | flat-11 |
 | SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed; SLVT 7.9% of the cells | targets-11 |
 | Scan chains | 4 per bank, 4 in the spine | the bank's 4 and all 20 of the top shifted through the final netlists | scan-11 |
-| Four-state reset simulation | no control output unknown | none in the RTL run (xcheck-11) nor in the final netlists' run of both levels (xcheck-10, on top-route-12; `xcheck-gates` is not part of `make signoff`) | xcheck-11, xcheck-10 |
+| Four-state reset simulation | no control output unknown | none in the RTL run (xcheck-11) nor in the final netlists' run of both levels (xcheck-12; `xcheck-gates` is not part of `make signoff`) | xcheck-11, xcheck-12 |
 | Hand-off views | every view built and read back | all 19 views of both levels and the sensor | handoff-10 |
 
 ## What is open
