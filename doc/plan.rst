@@ -160,6 +160,14 @@ already rejects such a commit. The action SRAM is read only for a key with a
 hit. Data registers have no reset. The valids, the rule-enable vector,
 ``out_valid`` and ``out_hit`` are reset.
 
+The rule-enable vector takes the reset one cycle after the valids, from a
+register of ``rst_n`` (``enable_reset_n``). The reset reaches the bank pin
+late in the cycle (485 to 518 ps of the 520 ps input budget in flat-11),
+and its 256 enable flops spread across the bank, so the direct path missed
+setup by 30.2 ps at SS (bank-signoff-16). No port can tell the difference,
+because every valid is already cleared in the extra cycle, and after the
+release the first write reaches E4 three cycles later.
+
 Pipeline
 --------
 

@@ -120,9 +120,20 @@ module pcl_bank #(
   logic             key_valid_e5;
   logic             wr_valid_e5;
 
+  // register the reset for the rule enables
+  // The spine's reset arrives late in the cycle and the enables are 256 flops
+  // across the bank, so they take it one cycle after the valids. No port can
+  // tell: the valids are cleared in that cycle, and after the release the
+  // first write reaches E4 three cycles later.
+  logic enable_reset_n;
+
+  always_ff @(posedge clk_core) begin
+    enable_reset_n <= rst_n;
+  end
+
   // load the rule enables from a target 21 write
   always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
+    if (!enable_reset_n) begin
       enable_q <= '0;
     end else if (wr_valid_e4 && wr_target_q == ENABLE_TARGET) begin
       enable_q <= wr_data_q[RULES-1:0];
