@@ -165,7 +165,7 @@ $(eval $(call flow_stage,$(TOP_STAMPS),clock_balance,\
 # test muxes. It starts from the balanced tree (4_2_clock_balance.odb), so
 # that it runs the same way again, rewrites 4_cts.odb and leaves
 # 4_3_scan_hold.done behind.
-TOP_SCAN_HOLD_VARS := SCAN_HOLD_SDC=constraints/ember_pcl_scan.sdc SCAN_HOLD_MARGIN=20
+TOP_SCAN_HOLD_VARS := SCAN_HOLD_SDC=constraints/ember_pcl_scan.sdc SCAN_HOLD_MARGIN=20 SCAN_HOLD_PORT_MARGIN=35
 $(eval $(call flow_stage,$(TOP_STAMPS),scan_hold,\
   rm -f $(TOP_RESULTS)/4_3_scan_hold.done && \
   cp $(TOP_RESULTS)/4_2_clock_balance.odb $(TOP_RESULTS)/4_cts.odb && \
@@ -191,7 +191,7 @@ top-scan-hold-bad: $(TOP_STAMPS)/clock_balance.done
 	  WORK_HOME=$(TOP_SCAN_HOLD_BAD) NUM_CORES=1 BANK_VIEWS=$(TOP_BANK_VIEWS) \
 	  'DONT_USE_CELLS=$(TOP_DONT_USE)' run RUN_SCRIPT=flow/scripts/top_scan_hold.tcl \
 	  RUN_LOG_NAME_STEM=4_3_scan_hold SCAN_HOLD_SDC=tests/cases/scan_hold_unchecked.sdc \
-	  SCAN_HOLD_MARGIN=20 > $(TOP_SCAN_HOLD_BAD)/run.log 2>&1
+	  SCAN_HOLD_MARGIN=20 SCAN_HOLD_PORT_MARGIN=35 > $(TOP_SCAN_HOLD_BAD)/run.log 2>&1
 	@if [ -f $(TOP_SCAN_HOLD_BAD_RESULTS)/4_3_scan_hold.done ]; then \
 	  echo "top-scan-hold-bad: the stage passed, but it must fail"; exit 1; fi
 	@grep "scan inputs without a hold check" $(TOP_SCAN_HOLD_BAD)/run.log \

@@ -255,7 +255,10 @@ dict for {gate pins} $flat_gates {
       set inst [$iterm getInst]
       if {[string match BUF* [[$inst getMaster] getName]]} {
         lappend buffers $inst
-        lappend pending [[$inst findITerm Y] getNet]
+        set output [[$inst findITerm Y] getNet]
+        if {$output ne "NULL"} {
+          lappend pending $output
+        }
       } else {
         lappend sinks $iterm
       }
@@ -270,9 +273,14 @@ dict for {gate pins} $flat_gates {
     $iterm disconnect
     $iterm connect $gated_net
   }
+  # The tree builder's dummy loads (clkload*) have no output net, and they
+  # go with the group's buffers.
   set outputs {}
   foreach buffer $buffers {
-    lappend outputs [[$buffer findITerm Y] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend outputs $output
+    }
     odb::dbInst_destroy $buffer
   }
   foreach output $outputs {

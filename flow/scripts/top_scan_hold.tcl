@@ -23,7 +23,7 @@
 # repaired after global routing.
 #
 # Environment, beside the flow's: SCAN_HOLD_SDC (the shift constraints),
-# SCAN_HOLD_MARGIN (ps).
+# SCAN_HOLD_MARGIN and SCAN_HOLD_PORT_MARGIN (ps).
 source $::env(SCRIPTS_DIR)/load.tcl
 
 # The shift constraints measure their port budgets from the built tree.
@@ -141,6 +141,33 @@ report_tns -min
 set before [sta::worst_slack_cmd min]
 
 repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -setup_margin 0
+set after [sta::worst_slack_cmd min]
+
+# Repair the write data ports again with a wider margin
+# Routing took about 25 ps from these hops after a 20 ps margin here:
+# sign-off read axi_wdata[27] 3.0 ps short at SS and 5.2 ps at TT in shift
+# (top-signoff-15). The scan inputs keep the first pass's margin, because
+# their hops did not lose it.
+set scan_inputs {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property $pin lib_pin_name] eq "SI"} {
+    lappend scan_inputs $pin
+  }
+}
+set_false_path -hold -to $scan_inputs
+# The timer gives a pin's slack in ps.
+proc top_worst_of {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set ports_before [top_worst_of $port_pins]
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_PORT_MARGIN) -setup_margin 0
 
 detailed_placement
 global_connect
@@ -149,9 +176,9 @@ puts "top_scan_hold: after repair"
 report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -violators
-set after [sta::worst_slack_cmd min]
-puts [format "top_scan_hold: shift hold %.1f ps before, %.1f ps after" \
-  [sta::time_sta_ui $before] [sta::time_sta_ui $after]]
+set ports_after [top_worst_of $port_pins]
+puts [format "top_scan_hold: shift hold %.1f ps before, %.1f ps after the first pass; write data ports' data pins %.1f ps before, %.1f ps after their own pass" \
+  [sta::time_sta_ui $before] [sta::time_sta_ui $after] $ports_before $ports_after]
 
 orfs_write_db $::env(RESULTS_DIR)/4_cts.odb
 
