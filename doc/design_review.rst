@@ -53,8 +53,10 @@ Faults in the plan
        476.9 ps at SS against the boundary registers' 489.8 ps on the
        routed top (top-signoff-15; 496.6 ps against 457.3 ps in
        release-2's top-signoff-14, built without the spread). Flat
-       insertion is 632.1 ps at a table SRAM of a bank, over 595 ps
-       (flat-11, open; 621.2 ps in flat-12, 618.9 ps in flat-10).
+       insertion is 635.3 ps at a table SRAM of a bank, over 595 ps
+       (flat-13 in release-3, open; 632.1 ps in flat-11, 621.2 ps in
+       flat-12). In release-3 the AXI registers stood at 461.9 ps at SS
+       against the boundary registers' 486.0 ps (top-signoff-16).
    * - R7
      - A 1.4% top share of the 2% IR budget is short of the 1.67% that the
        top needs at a 50 um bump pitch.

@@ -519,7 +519,7 @@ A spine gate's tap is chosen with its wire counted. Flat insertion
 is 621.2 ps, over the 595 ps limit, at a table SRAM of ``u_bank_nw``, with
 164.3 ps of skew between the banks' earliest and latest SRAMs (flat-12 on
 top-route-13; 618.9 ps and 173.2 ps in flat-10, 632.1 ps and 185.0 ps in
-release-2's flat-11). The skew limit
+release-2's flat-11, 635.3 ps and 183.2 ps in release-3's flat-13). The skew limit
 is 100 ps flat across both levels.
 
 Insertion budget
@@ -570,7 +570,11 @@ it in top-route-13). Flat, top-route-13 put the banks' registers at 504.6
 to 506.9 ps and the spine's at 489.9 ps, 15 to 17 ps before them (25 to
 37 ps in flat-10, 37 to 60 ps in release-2's flat-11, built without the
 spread), met every bank port budget, and left hold at FF into the banks'
-inputs at -3.5 ps (flat-12).
+inputs at -3.5 ps (flat-12). Built from a clean checkout (release-3,
+flat-13), the same flow put the spine at 486.0 ps and the banks at 506.0 to
+520.2 ps, 20 to 34 ps apart, with FF hold into the banks at -13.4 ps and
+three output budgets missed: the balance's estimate of the spine's tree
+below its root is still not corrected by a routed figure.
 
 The window is the bank mean plus 50 ps and minus 50 ps, which gives 100 ps
 of skew at most and leaves 50 ps between the bank mean and the 595 ps

@@ -1639,6 +1639,115 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`release2_pass`
-
+   * - release-3
+     - both
+     - 191f522
+     - ``make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` from a clean clone with an empty build folder, 4 hours 31 minutes beside other builds: a step failed (own-checks); both sign-off runs OPEN
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release3_pass`
+   * - bank-signoff-17 (release-3)
+     - ``pcl_bank``
+     - 191f522
+     - ``signoff run`` whole, recorded: SIGNOFF OPEN (routing, slack, clocks, electrical); the same bank as release-1's and release-2's to the bit
+     - -30.2
+     - -943
+     - -6.7 (FF)
+     - 0
+     - 5 (router, cap of 15)
+     - 2,261
+     - :doc:`release3_pass`
+   * - top-signoff-16 (release-3)
+     - ``ember_pcl``
+     - 191f522
+     - ``signoff run`` whole, recorded: SIGNOFF OPEN (DRC, slack, levels); router converged in 12 iterations, 1,792 hold buffers after global routing, 109 ECO swaps
+     - -13.6
+     - -24.6
+     - -2.9 (FF); shift -1.2 (TT), -2.7 (FF)
+     - 0
+     - 2 (deck, the bank's)
+     - 2,800
+     - :doc:`release3_pass`
+   * - flat-13, scan-13, xcheck-14, targets-13 (release-3)
+     - both
+     - 191f522
+     - own checks inside release-3: scan, four-state and targets PASS (SLVT 7.9%); flat FAIL (insertion 635.3 ps, skew 183.2 ps, output budgets missed in three placements, spine 20 to 34 ps before the banks)
+     - -13.6
+     - -40.6
+     - -13.4 (FF), shift -28.4 (FF)
+     - \-
+     - \-
+     - \-
+     - :doc:`release3_pass`
+   * - bank-route-12
+     - ``pcl_bank``
+     - 7ce83bd
+     - rule enables reset from a register of ``rst_n``; bank flow to the views on 4 threads: setup WNS at global route -23.7 ps (-53.6 ps in release-3's bank); router 37 markers at the cap of 15, still falling
+     - \-
+     - \-
+     - \-
+     - 0
+     - 37 (router, cap of 15)
+     - 2,172
+     - :doc:`release3_pass`
+   * - bank-signoff-18
+     - ``pcl_bank``
+     - 7ce83bd
+     - ``signoff run`` whole on bank-route-12, not recorded: SIGNOFF FAIL (LVS, 11 shorts; record); open routing, slack, clocks (49.3 ps), electrical (54 pins, worst 374 ps)
+     - -1.6
+     - -1.6
+     - -9.1 (FF, 41 endpoints)
+     - 0
+     - 37 (router)
+     - 2,172
+     - :doc:`release3_pass`
+   * - bank-route-12m
+     - ``pcl_bank``
+     - 7ce83bd
+     - probe: bank-route-12's tree stage with ``BANK_PORT_REGISTER_MOVE=25``: farthest port register 60.7 to 59.0 ps on placement wires; stopped at global route
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release3_pass`
+   * - top-route-14
+     - ``ember_pcl``
+     - 479250c
+     - top on bank-route-12, placed on 4 threads: tree stage stopped on a dummy load (fixed), shift-mode hold stage's port pass 20.2 to 35.0 ps, global route without overflow, 3,764 hold buffers (setup +1.4 ps, FF hold +18.2 ps); detailed route stopped by the kernel's out-of-memory killer
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - \-
+     - :doc:`release3_pass`
+   * - bank-eco-x3
+     - ``pcl_bank``
+     - 191f522
+     - insertion ECO stage with the clock wires held, on release-3's bank: 11 repeaters and 3 hold buffers chosen; its detailed route ran out of memory in all seven tries; not in the flow
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release3_pass`
+   * - ci
+     - both
+     - 479250c
+     - ``.ci/run`` on a fresh clone with an empty HOME: every check passed, 10 minutes 25 seconds
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release3_pass`
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

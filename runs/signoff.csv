@@ -1,19 +1,19 @@
 name,figure,value
 ember_pcl,bench_keys_per_cycle,1
 ember_pcl,bench_latency_cycles,12
-ember_pcl,cell_area_um2,2816.02
+ember_pcl,cell_area_um2,2800
 ember_pcl,core_area_um2,289755
 ember_pcl,die_area_um2,292255
 ember_pcl,excepted_endpoints,90
 ember_pcl,exceptions,14
-ember_pcl,hold_slack_ns,-0.006055
+ember_pcl,hold_slack_ns,-0.002899
 ember_pcl,max_delays_ns,0.84
 ember_pcl,period_ns,0.84
-ember_pcl,power_mw,644.16
-ember_pcl,setup_slack_ns,0.00112
+ember_pcl,power_mw,644.128
+ember_pcl,setup_slack_ns,-0.013583
 ember_pcl,synth_cells,10295
 ember_pcl,timed_endpoints,16229
-ember_pcl,wire_length_um,533786
+ember_pcl,wire_length_um,531632
 pcl_bank,bench_keys_per_cycle,1
 pcl_bank,bench_latency_cycles,12
 pcl_bank,cell_area_um2,2261.14

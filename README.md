@@ -11,80 +11,78 @@ thermal and droop sensor interface. A result leaves 12 cycles after its key.
 
 ![Routed top: four banks around the spine, M2 to M7](doc/images/ember_pcl_routed.png)
 
-The routed top above is drawn from its GDS (release-2, signed off as
-top-signoff-14), with the four routed banks merged in.
+The routed top above is drawn from its GDS (release-3, signed off as
+top-signoff-16), with the four routed banks merged in.
 
 The design is **not signed off**, and release 1.0 is not declared.
 Closure has not ended (see `signoff/pending`).
 
-The last release run, release-2, built both levels from a clean checkout of
-commit 95f55ef with an empty build folder (`make signoff`, 208 minutes on 8
-threads), and `signoff run --release` then failed at both levels
-(release-bank-2, release-top-2). The bank came out the same as release-1's
-to the bit. The top met setup, clock and slew limits, and missed hold at FF
-by 6.1 ps from the north-west station into its bank's key pins; its sign-off
-run failed on a pending row for slew pins that this build no longer has.
-Flat, the spine's registers took their clock 37 to 60 ps before the banks'.
+The last release run, release-3, built both levels from a clean checkout of
+commit 191f522 with an empty build folder (`make signoff`, 4 hours 31
+minutes on 8 threads beside other builds). Both sign-off runs end OPEN,
+not FAIL. The bank came out the same as release-1's and release-2's to the
+bit. The top met its clock, slew and IR limits and routed clean, and
+missed setup by 13.6 ps at SS on two AXI read data paths, func hold at FF
+by 2.9 ps at the key ports and shift hold at TT by 1.2 ps at the AXI write
+data ports. Flat, the spine took its clock 20 to 34 ps before the banks,
+so hold at FF into the banks missed by 13.4 ps and three banks missed their
+output budget. `signoff run --release` was not run on release-3.
 
-The cause is the net from the spine's delay chain, built at the clock
-port, to the spine's tree root 172 um north: the clock balance times it on
-placement wires, and its routed delay moves by tens of picoseconds from
-one route to the next. Since release-2 the balance spreads the chain's
-buffers along that line and re-taps the AXI divider, and the repair after
-global routing takes a wider slew margin and gives endpoints that its hold
-repair leaves a few buffers (commit ab59858). Rebuilt from top-route-12's
-clock tree with those changes, top-route-13 needed 317 hold buffers where
-release-2 needed 2,494; its sign-off run (top-signoff-15, not recorded)
-has func hold met at every corner and no pin over the slew limit, setup
-0.85 ps short on one endpoint, and shift hold up to 5.2 ps short at the AXI
-write data ports; flat (flat-12), the spine stands 15 to 17 ps before the
-banks, every bank port budget is met and hold at FF into the banks is
--3.5 ps. It has not been built from a clean checkout. See [the eleventh
-pass's record](runs/release2_pass.rst).
+Since release-3, the bank's 256 rule-enable registers take the reset from
+a register of `rst_n` (commit 7ce83bd), because the spine's reset arrives
+late in the cycle and its direct path missed setup by 30.2 ps on 78
+endpoints. Built with it (bank-signoff-18, not yet in a release), the bank
+misses setup by 1.6 ps on one endpoint and its port register skew falls
+from 59.6 to 49.3 ps, but hold at FF is -9.1 ps and the router left 37
+markers with 11 shorts at its cap of 15 iterations, so LVS fails. The
+shift-mode hold stage now gives the AXI write data ports their own 35 ps
+pass, and the tree stage copes with the tree builder's dummy loads
+(commit 479250c); no top with these changes has been routed. See [the
+twelfth pass's record](runs/release3_pass.rst).
 
 Closed at both levels: function, coverage, mutants, equivalence, gate-level
-simulation, static drop and LVS; routing at the top; the top's setup, clock
-pin slew, port register skew and slew limit; the sensor pins.
+simulation, static drop and LVS; routing at the top; the top's clock pin
+slew, port register skew and slew limit; the sensor pins.
 
-The RTL was frozen at commit c3dd035. The one change since, the bank
-stations, has its reason from flat-7 in its commit message.
+The RTL was frozen at commit c3dd035. The two changes since, the bank
+stations and the rule enables' registered reset, have their reasons from
+flat-7 and bank-signoff-16 in their commit messages.
 
 ## Targets and results
 
-The figures come from release-2 (commit 95f55ef, both levels built from a
-clean checkout): bank-signoff-16 and top-signoff-14 and the own checks
-flat-11, targets-11, scan-11 and xcheck-11 inside it, and handoff-10 on its
-build (record [runs/release2_pass.rst](runs/release2_pass.rst)). All runs
-are listed in [runs/index.rst](runs/index.rst). Line and branch coverage
-are from the same run's sign-off; the four-state run of the final
-netlists (`xcheck-gates`, not part of `make signoff`) is xcheck-12, on
-the same build.
+The figures come from release-3 (commit 191f522, both levels built from a
+clean checkout): bank-signoff-17 and top-signoff-16 and the own checks
+flat-13, targets-13, scan-13 and xcheck-14 inside it (record
+[runs/release3_pass.rst](runs/release3_pass.rst)). All runs are listed in
+[runs/index.rst](runs/index.rst). Line and branch coverage are from the
+same run's sign-off. The hand-off views and the four-state run of the final
+netlists were last built on release-2 (handoff-10, xcheck-12).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-16, top-signoff-14 (bench `+test=workload`) |
-| Key to result latency | at most 12 cycles | 12 (11 before the bank stations) | bank-signoff-16, top-signoff-14 |
-| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-16, top-signoff-14 |
-| Line and branch coverage | 90% | bank 100% of 89 lines and 15 branches; top 100% of 393 lines and 125 branches | bank-signoff-16, top-signoff-14 |
-| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-16, top-signoff-14 |
-| Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,261 um2 | bank-signoff-16 |
-| Bank setup and hold, extracted | no violation | setup -30.2 ps at SS (`rst_n` to a write enable register; 78 endpoints); hold -6.7 ps at FF (`scan_in` to the first scan flops; 3 endpoints) | bank-signoff-16 |
-| Bank routing, DRC and LVS | clean | 5 router markers, no short (cap of 15 iterations), one of them an M4 spacing that the deck finds through every bank copy at the top; deck clean in the windows it drew; LVS clean | bank-signoff-16 |
-| Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS | bank-signoff-16 |
-| Bank clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 59.6 ps from the mean (7 of 703 over); clock pin slew 30.6 ps, met; 42 pins over the slew limit at SS, worst 689 ps | bank-signoff-16 |
-| Top setup and hold, extracted, bank views | no violation | setup +1.1 ps at SS, met; func hold +23.6 ps at SS, +19.8 ps at TT, -6.1 ps at FF (`u_station_nw` key registers to `u_bank_nw`'s key pins, 49 endpoints); shift hold +13.9 and +10.9 ps at SS and TT, -6.1 ps at FF | top-signoff-14 |
-| Top routing, DRC and LVS | clean | router: no violation after 13 iterations; routing check clean; deck 2 M4 spacing markers (M4.S.1), the bank's own; LVS clean | top-signoff-14 |
-| Top static IR drop at SS, bump map | 1.2% | 1.07% on VDD, 0.68% on VSS, 0.15% and 0.22% on the sensor's rails; worst at a clock repeater of `u_bank_nw`'s clock pin | top-signoff-14 |
-| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,816 um2 | top-signoff-14 |
-| Top clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers within 19.9 ps of the mean at SS, met; clock pin slew 32.8 ps at TT, met; no pin over the slew limit (worst 311 ps at SS) | top-signoff-14 |
-| Flat timing, both levels, extracted | no violation | func setup -5.3 ps at SS (inside the banks, a write target register to a write enable register); hold +19.4 ps at SS, +10.8 ps at TT, -24.6 ps at FF (stations into the banks' inputs); shift setup met, hold +15.1 ps at SS, -36.5 ps at FF | flat-11 |
-| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 632.1 ps (a table SRAM of `u_bank_nw`), 185.0 ps | flat-11 |
-| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 485.2 to 518.3 ps, met; outputs 563.8 to 584.3 ps, missed in all four | flat-11 |
-| Sensor pins, setup and hold | no violation | met at SS, TT and FF; hold +185.7 ps at SS, +22.2 ps at FF | flat-11 |
-| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed; SLVT 7.9% of the cells | targets-11 |
-| Scan chains | 4 per bank, 4 in the spine | the bank's 4 and all 20 of the top shifted through the final netlists | scan-11 |
-| Four-state reset simulation | no control output unknown | none in the RTL run (xcheck-11) nor in the final netlists' run of both levels (xcheck-12; `xcheck-gates` is not part of `make signoff`) | xcheck-11, xcheck-12 |
-| Hand-off views | every view built and read back | all 19 views of both levels and the sensor | handoff-10 |
+| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-17, top-signoff-16 (bench `+test=workload`) |
+| Key to result latency | at most 12 cycles | 12 (11 before the bank stations) | bank-signoff-17, top-signoff-16 |
+| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-17, top-signoff-16 |
+| Line and branch coverage | 90% | 100% at both levels | bank-signoff-17, top-signoff-16 |
+| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-17, top-signoff-16 |
+| Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,261 um2 | bank-signoff-17 |
+| Bank setup and hold, extracted | no violation | setup -30.2 ps at SS (`rst_n` to a rule-enable register; 78 endpoints); hold -6.7 ps at FF (`scan_in` to the first scan flops; 3 endpoints) | bank-signoff-17 |
+| Bank routing, DRC and LVS | clean | 5 router markers, no short (cap of 15 iterations), one of them an M4 spacing that the deck finds through every bank copy at the top; deck clean in the windows it drew; LVS clean | bank-signoff-17 |
+| Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS | bank-signoff-17 |
+| Bank clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 59.6 ps from the mean (7 of 703 over); clock pin slew 30.6 ps, met; 42 pins over the slew limit at SS, worst 689 ps | bank-signoff-17 |
+| Top setup and hold, extracted, bank views | no violation | setup -13.6 ps at SS (range control registers to `axi_rdata[1]`, 2 endpoints); func hold +22.1 ps at SS, +19.9 ps at TT, -2.9 ps at FF (`key_data` to the ingress register, 6 endpoints); shift hold +0.5 ps at SS, -1.2 ps at TT, -2.7 ps at FF | top-signoff-16 |
+| Top routing, DRC and LVS | clean | router: no violation after 12 iterations; routing check clean; deck 2 M4 spacing markers (M4.S.1), the bank's own; LVS clean | top-signoff-16 |
+| Top static IR drop at SS, bump map | 1.2% | 1.05% on VDD, 0.74% on VSS, 0.15% and 0.22% on the sensor's rails | top-signoff-16 |
+| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,800 um2 | top-signoff-16 |
+| Top clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers within 22.2 ps of the mean at SS, met; clock pin slew 33.2 ps at TT, met; no pin over the slew limit (worst 307 ps at SS) | top-signoff-16 |
+| Flat timing, both levels, extracted | no violation | func setup -13.6 ps at SS (the top's AXI read paths); hold +19.4 ps at SS, +10.8 ps at TT, -13.4 ps at FF (stations into the banks' inputs); shift setup met, hold +9.5 ps at SS, -28.4 ps at FF (`clk_axi_out`) | flat-13 |
+| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 635.3 ps (a table SRAM of `u_bank_nw`), 183.2 ps | flat-13 |
+| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 499.8 to 519.2 ps, met; outputs 543.0 to 583.5 ps, missed in three | flat-13 |
+| Sensor pins, setup and hold | no violation | met at SS, TT and FF | flat-13 |
+| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed; SLVT 7.9% of the cells | targets-13 |
+| Scan chains | 4 per bank, 4 in the spine | the bank's 4 and all 20 of the top shifted through the final netlists | scan-13 |
+| Four-state reset simulation | no control output unknown | none in the RTL run (xcheck-14) nor in release-2's final netlists (xcheck-12; `xcheck-gates` is not part of `make signoff`) | xcheck-14, xcheck-12 |
+| Hand-off views | every view built and read back | all 19 views of both levels and the sensor, on release-2's build | handoff-10 |
 
 ## What is open
 
@@ -96,39 +94,38 @@ a colon there.
   bank's own fault: a router patch on `u_table[15].read_data[198]` 18 nm
   from a VDD stack pad, in every bank copy. It belongs to the bank's
   routing row.
-- Top hold. release-2: -6.1 ps at FF on 49 endpoints from the north-west
-  station's key registers into its bank's key pins (func and shift).
-  top-route-13 (current flow, not yet built from a clean checkout): func
-  hold met, shift hold up to 5.2 ps short from the port `axi_wdata[27]`
-  into the AXI row words, setup 0.85 ps short on one endpoint.
-- Bank timing. Setup -30.2 ps at SS from the port `rst_n`; hold -6.7 ps at
-  FF on 3 endpoints. A probe ECO that inserts a repeater and hold buffers
-  and routes only the changed nets (bank-eco-x2) took the hold to -0.5 ps
-  and the worst slew on its net from 689 to 154 ps with 3 router markers,
-  but rerouted parts of the clock nets, so it is not yet a flow stage.
-- Bank routing. 5 markers at the router's cap of 15 iterations, beside the
-  SRAMs' pin edges.
-- Bank slew and clocks. 42 pins over the slew limit (worst 689 ps); port
-  registers up to 60 ps from their mean. Cutting long wires in the repair
-  after global routing (bank-route-11) did not reach the worst net and its
-  route brought a short, so it is not kept.
-- Flat timing and the clock tree across both levels. Insertion 632.1 ps at
-  a bank's table SRAM against 595 ps, and skew 185.0 ps against 100 ps: the
-  banks' own trees clock their SRAMs over a window of about 160 ps
-  (flat-11; 621.2 and 164.3 ps in flat-12 on top-route-13). Setup -5.3 ps
-  inside the banks. In release-2 the spine came 37 to 60 ps before the
-  banks, so hold at FF into the banks' inputs missed by 24.6 ps and their
-  outputs missed the 560 ps budget in all four placements; with the spread
-  chain (flat-12) the spine stands 15 to 17 ps before them, every budget
-  is met, FF hold is -3.5 ps, and shift hold is -20.6 ps at FF at
-  `clk_axi_out` and -2.4 ps at SS at the AXI write data ports.
+- Top timing. release-3: setup -13.6 ps at SS on two paths from the range
+  checkers' control registers into the AXI read data register, hold -2.9 ps
+  at FF at the key ports, shift hold -1.2 ps at TT at the AXI write data
+  ports. top-route-13 on the same flow had setup -0.85 ps and shift hold
+  -5.2 ps, so these small misses move from build to build.
+- Bank timing. Setup -30.2 ps at SS from the port `rst_n` and hold -6.7 ps
+  at FF in every release bank. With the registered enable reset
+  (bank-signoff-18): setup -1.6 ps on one endpoint, hold -9.1 ps at FF on
+  41 key inputs.
+- Bank routing. 5 markers at the router's cap of 15 iterations in the
+  release bank; 37 with 11 shorts (LVS fails) in the build with the
+  registered enable reset, still falling at the cap.
+- Bank slew and clocks. 42 pins over the slew limit (worst 689 ps) and port
+  registers up to 60 ps from their mean in the release bank; 54 pins
+  (worst 374 ps) and 49.3 ps with the registered enable reset. An insertion
+  ECO stage for the slew and hold misses was written, but its detailed
+  route ran out of memory beside the other builds and it is not in the
+  flow.
+- Flat timing and the clock tree across both levels. Insertion 635.3 ps at
+  a bank's table SRAM against 595 ps, and skew 183.2 ps against 100 ps: the
+  banks' own trees clock their SRAMs over a window of about 160 ps. The
+  spine stands 20 to 34 ps before the banks in release-3 (15 to 17 ps on
+  top-route-13), so hold at FF into the banks misses by 13.4 ps and three
+  banks miss their output budget.
 - Bank views. A timing view gives each output one clock-to-output arc, the
   latest register's, so the top read hold from the banks' outputs 33 ps
   better than flat timing on the same path; the flat check is the guard.
 - Levels. The bank that the top was built with does not pass its own
   sign-off.
-- Release. `signoff run --release` fails at both levels on release-2
-  (release-bank-2, release-top-2): the release bars allow nothing open.
+- Release. `signoff run --release` failed at both levels on release-2
+  (release-bank-2, release-top-2) and was not run on release-3: the release
+  bars allow nothing open.
 
 ## Building and testing
 
@@ -145,7 +142,10 @@ sign-off command whole on the bank and then on the top, and runs the
 project's own checks. The bank's route runs beside the top's synthesis to
 clock tree, and the bank's sign-off run beside the top's route. From an
 empty build folder it took 208 minutes with `NUM_CORES=8 SIGNOFF_CORES=6`
-(release-2); the flow's default is `NUM_CORES=4`.
+(release-2, alone on the machine; release-3 took 4 hours 31 minutes beside
+other builds); the flow's default is `NUM_CORES=4`. A detailed route of
+either level takes about 20 GB, so run no more than two at once on a
+48 GB machine.
 
 | Target | What it does |
 | --- | --- |
