@@ -1738,6 +1738,28 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`release3_pass`
+   * - handoff-11, xcheck-15
+     - both
+     - 191f522
+     - ``make handoff`` (all 19 views built and read back) and ``make xcheck-gates`` (15 outputs known from cycle 40) on release-3's build: PASS
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release3_pass`
+   * - bank-route-13
+     - ``pcl_bank``
+     - 7ce83bd
+     - bank-route-12 again on 8 threads with the router's cap at 30 (probe setting): the same counts through the fifteenth iteration (70); stopped there to end the session
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release3_pass`
    * - ci
      - both
      - 479250c

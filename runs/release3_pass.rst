@@ -54,6 +54,14 @@ data paths; func hold at FF misses by 2.9 ps at the key ports into the
 ingress register (met before); the AXI write data ports' shift hold misses
 by 1.2 ps at TT (5.2 ps before). No pin is over the slew limit.
 
+The setup path runs from a range checker's control register, behind its
+group's clock gate, into the AXI read data register, in one core cycle.
+At SS the launch clock arrives 551.7 ps after the port and the capture
+clock at ``axi_rdata[1]`` 397.3 ps after it, 64.6 ps before the AXI
+registers' mean (461.9 ps), and one repeater on the way takes 163.1 ps on
+an 18.7 fF wire (``wire6632``) from the south end of the spine to the AXI
+block. The path has 2 ns of margin only in shift.
+
 Own checks (inside release-3): scan shift through the bank's 4 chains and
 the top's 20 (scan-13), the four-state reset simulation of the RTL
 (xcheck-14) and the target check (targets-13, SLVT 7.9%) pass, and every
@@ -77,6 +85,10 @@ FF hold from the stations into the banks and the banks' output budgets
 miss again. The balance's estimate put the spine 5.9 ps after the banks;
 the error of the placement-wire estimate of the spine's tree below its
 root is not corrected yet.
+
+``make handoff`` on the same build (handoff-11) built and read back all 19
+views of both levels and the sensor, and ``make xcheck-gates`` (xcheck-15)
+found all 15 control outputs of the final netlists known from cycle 40.
 
 ``signoff run --release`` was not run on release-3. Its bank is the same
 to the bit as release-2's, whose release run failed on the same open
@@ -144,8 +156,10 @@ figures, as any unrecorded run with other figures does.
 bank-route-13 repeated bank-route-12 on 8 threads with the router's cap at
 30 iterations (a setting of this probe only). Its counts were the same as
 bank-route-12's, iteration by iteration, through the fourteenth (16,474 to
-87): the bank's flow gives the same result on 4 and 8 threads.
-The run was still routing when this record was written.
+87) and the fifteenth (70): the bank's flow gives the same result on 4 and
+8 threads. The late iterations took 5 to 7 minutes each, so the run was
+stopped after the fifteenth to end the session, and whether 30 iterations
+converge is not known.
 
 A top on the new bank
 ---------------------
@@ -185,6 +199,5 @@ builds, so no figure after it exists. The stage is not in the flow.
 Not run
 -------
 
-``signoff run --release`` on either level, ``make handoff`` and
-``make xcheck-gates`` on release-3's build; sign-off of a top on the new
-bank.
+``signoff run --release`` on either level of release-3; sign-off of a top
+on the new bank; sign-off of bank-route-13.

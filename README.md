@@ -55,8 +55,8 @@ clean checkout): bank-signoff-17 and top-signoff-16 and the own checks
 flat-13, targets-13, scan-13 and xcheck-14 inside it (record
 [runs/release3_pass.rst](runs/release3_pass.rst)). All runs are listed in
 [runs/index.rst](runs/index.rst). Line and branch coverage are from the
-same run's sign-off. The hand-off views and the four-state run of the final
-netlists were last built on release-2 (handoff-10, xcheck-12).
+same run's sign-off. The hand-off views (handoff-11) and the four-state run
+of the final netlists (xcheck-15) were run on the same build.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -81,8 +81,8 @@ netlists were last built on release-2 (handoff-10, xcheck-12).
 | Sensor pins, setup and hold | no violation | met at SS, TT and FF | flat-13 |
 | SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed; SLVT 7.9% of the cells | targets-13 |
 | Scan chains | 4 per bank, 4 in the spine | the bank's 4 and all 20 of the top shifted through the final netlists | scan-13 |
-| Four-state reset simulation | no control output unknown | none in the RTL run (xcheck-14) nor in release-2's final netlists (xcheck-12; `xcheck-gates` is not part of `make signoff`) | xcheck-14, xcheck-12 |
-| Hand-off views | every view built and read back | all 19 views of both levels and the sensor, on release-2's build | handoff-10 |
+| Four-state reset simulation | no control output unknown | none in the RTL run (xcheck-14) nor in the final netlists' run of both levels (xcheck-15; `xcheck-gates` is not part of `make signoff`) | xcheck-14, xcheck-15 |
+| Hand-off views | every view built and read back | all 19 views of both levels and the sensor | handoff-11 |
 
 ## What is open
 
