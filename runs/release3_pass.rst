@@ -60,8 +60,8 @@ At SS the launch clock arrives 551.7 ps after the port and the capture
 clock at ``axi_rdata[1]`` 397.3 ps after it, 64.6 ps before the AXI
 registers' mean (461.9 ps), and one repeater on the way takes 163.1 ps on
 an 18.7 fF wire (``wire6632``) from the south end of the spine to the AXI
-block. The ECO's threshold swaps took the rest of the path to SLVT and
-could not close it.
+block. The post-route ECO had already swapped the logic gates of the path
+to SLVT.
 
 Own checks (inside release-3): scan shift through the bank's 4 chains and
 the top's 20 (scan-13), the four-state reset simulation of the RTL
