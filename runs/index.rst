@@ -1697,7 +1697,7 @@ diagnosis and the fix.
    * - bank-signoff-18
      - ``pcl_bank``
      - 7ce83bd
-     - ``signoff run`` whole on bank-route-12, not recorded: SIGNOFF FAIL (LVS, 11 shorts; record); open routing, slack, clocks (49.3 ps), electrical (54 pins, worst 374 ps)
+     - ``signoff run`` whole on bank-route-12, not recorded: SIGNOFF FAIL (LVS, 8 shorts; record); open routing, slack, clocks (49.3 ps), electrical (54 pins, worst 374 ps)
      - -1.6
      - -1.6
      - -9.1 (FF, 41 endpoints)
@@ -1752,7 +1752,7 @@ diagnosis and the fix.
    * - bank-route-13
      - ``pcl_bank``
      - 7ce83bd
-     - bank-route-12 again on 8 threads with the router's cap at 30 (probe setting): the same counts through the fifteenth iteration (70); stopped there to end the session
+     - bank-route-12 again on 8 threads with the router's cap at 30 (probe setting): the same first 15 counts (to 70); stopped there to end the session
      - \-
      - \-
      - \-

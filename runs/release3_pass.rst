@@ -58,9 +58,8 @@ The setup path runs from a range checker's control register, behind its
 group's clock gate, into the AXI read data register, in one core cycle.
 At SS the launch clock arrives 551.7 ps after the port and the capture
 clock at ``axi_rdata[1]`` 397.3 ps after it, 64.6 ps before the AXI
-registers' mean (461.9 ps), and one repeater on the way takes 163.1 ps on
-an 18.7 fF wire (``wire6632``) from the south end of the spine to the AXI
-block. The post-route ECO had already swapped the logic gates of the path
+registers' mean (461.9 ps), and one repeater on the way takes 163.1 ps to
+drive an 18.7 fF wire (``wire6632``). The post-route ECO had already swapped the logic gates of the path
 to SLVT.
 
 Own checks (inside release-3): scan shift through the bank's 4 chains and
@@ -115,8 +114,8 @@ At global route, on the same flow (bank-route-12, 4 threads):
 
 .. code-block:: text
 
-   release-3's bank:  setup WNS -53.6 ps (enable_q[159]), TNS -98.0 ps after repair; hold -36.7 ps within the margin
-   registered reset:  setup WNS -23.7 ps (u_write_gate.u_icg/ENA), TNS -43.2 ps after repair; hold -20.0 ps within the margin
+   release-3's bank:  setup WNS -53.6 ps (enable_q[159]), TNS -98.0 ps after repair; the hold repair (10 ps margin) ended at -36.7 ps
+   registered reset:  setup WNS -23.7 ps (u_write_gate.u_icg/ENA), TNS -43.2 ps after repair; the hold repair (10 ps margin) ended at -20.0 ps
 
 bank-signoff-18 (``signoff run`` whole on bank-route-12, 4 workers, not
 recorded) ends ``SIGNOFF FAIL pcl_bank (not signed off): 23 passed; failed:
@@ -142,7 +141,7 @@ lvs, record; open: routing, slack, clocks, electrical``:
      - 54, worst 374 ps
    * - router markers at the cap of 15
      - 3 (5 in the routing check, no short)
-     - 37 (11 shorts in the routing check and in LVS)
+     - 37 (11 shorts in the routing check, 8 in LVS)
    * - cell area
      - 2,261 um2
      - 2,172 um2
@@ -155,12 +154,11 @@ fail LVS. The record check fails because the run differs from the recorded
 figures, as any unrecorded run with other figures does.
 
 bank-route-13 repeated bank-route-12 on 8 threads with the router's cap at
-30 iterations (a setting of this probe only). Its counts were the same as
-bank-route-12's, iteration by iteration, through the fourteenth (16,474 to
-87) and the fifteenth (70): the bank's flow gives the same result on 4 and
-8 threads. The late iterations took 5 to 7 minutes each, so the run was
-stopped after the fifteenth to end the session, and whether 30 iterations
-converge is not known.
+30 iterations (a setting of this probe only). Its first 15 counts (16,474
+to 70) were bank-route-12's, one by one: the bank's flow gave the same
+counts on 4 and 8 threads. The late iterations took 5 to 7 minutes each,
+so the run was stopped there to end the session, and whether 30
+iterations converge is not known.
 
 A top on the new bank
 ---------------------
@@ -180,7 +178,7 @@ the committed stage run again on the same balanced tree, which made the
 same 1,970 and 39 buffers.) Global routing had no overflow, and its repair
 put in 3,764 hold buffers at FF (1,792 in release-3) and ended with setup
 +1.4 ps at SS and hold +18.2 ps at FF. Its detailed route was stopped by
-the kernel's out-of-memory killer in the first iteration, with three
+the kernel's out-of-memory killer during its first iterations, with three
 routes of about 20 GB running at once, so nothing after global route was
 measured, and the port pass's effect after routing is not known.
 
