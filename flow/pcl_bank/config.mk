@@ -108,8 +108,11 @@ export SKIP_REPORT_METRICS   = 1
 # Detailed routing
 # Capped at three iterations, the router left 6,207 markers, 98% of them in
 # the channel beside the seventh column, which now takes twice its width.
-# The cap of 15 iterations bounds the run's time.
-export DETAILED_ROUTE_END_ITERATION = 15
+# A cap of 15 iterations left 5 markers on the earlier layout; with the
+# registered enable reset it left 37, still falling (116, 87, 70 and 37
+# over its last four iterations, bank-signoff-18), so the cap is 30. The
+# router stops by itself once no marker is left.
+export DETAILED_ROUTE_END_ITERATION = 30
 
 # Final
 # The fakeram views have no layout. The final hook renames the scan

@@ -38,6 +38,70 @@ foreach net [$block getNets] {
 }
 puts "bank_cts: [llength $leaves] ungated leaf nets"
 
+# Move each buffer that drives leaf buffers to its loads
+# The tree builder's last branch points lie on an even grid over the bank,
+# and each takes at most eight leaves. The leaves crowd along the spine
+# edge, where the port registers stand, so those over a branch point's
+# share went to points up to 170 um west of them: clkbuf_4_14 at x 230 um
+# fed nine leaves at x 320 to 352 um. Those leaves' inputs took up to 317 ps
+# of slew at SS, their registers came latest (key_valid_q 49 ps after the
+# mean, against 42), and hold at the key inputs needed eight buffers a bit
+# and still missed by 9.1 ps at FF (bank-signoff-18). Each such buffer
+# moves to the centre of its loads' bounding box. Placed and timed on
+# placement wires, the leaf inputs' worst slew went from 313 to 90 ps and
+# the registers' 5% to 95% spread from 108 to 46 ps. Moving the next level
+# up as well spread them more (82 ps), so only the last level moves. In the
+# flow (bank-route-14), the repair here then ended at setup -6.3 ps and
+# hold -5.1 ps, against -20.2 and -66.5 ps before, and the repair after
+# global routing at hold -9.0 ps within its 10 ps margin, against -20.0.
+set leaf_drivers [dict create]
+foreach net $leaves {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      dict set leaf_drivers [[$iterm getInst] getName] 1
+    }
+  }
+}
+set branch_buffers [dict create]
+dict for {name unused} $leaf_drivers {
+  set net [[[$block findInst $name] findITerm A] getNet]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match "BUF*" [[$inst getMaster] getName]]
+        && ![dict exists $leaf_drivers [$inst getName]]} {
+      dict set branch_buffers [$inst getName] $inst
+    }
+  }
+}
+set branch_moved 0
+set branch_distance 0.0
+dict for {name inst} $branch_buffers {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set centre_x [expr {([lindex $xs 0] + [lindex $xs end]) / 2}]
+  set centre_y [expr {([lindex $ys 0] + [lindex $ys end]) / 2}]
+  lassign [$inst getLocation] x y
+  set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+  if {$distance < 10000} {
+    continue
+  }
+  $inst setLocation $centre_x $centre_y
+  incr branch_moved
+  set branch_distance [expr {$branch_distance + $distance / 1000.0}]
+}
+detailed_placement
+puts [format "bank_cts: %d of %d last-level branch buffers moved to their loads, %.1f um in all" \
+  $branch_moved [dict size $branch_buffers] $branch_distance]
+
 # Give each SRAM a clock buffer of its own
 # Hung straight on the nearest flop leaf, an SRAM's 25 fF clock pin and a
 # wire of up to 53 um slowed that leaf to 155 ps at FF, left its flops 100 ps
