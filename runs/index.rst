@@ -1771,5 +1771,61 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`release3_pass`
+   * - bank-route-14
+     - ``pcl_bank``
+     - d050d02
+     - from bank-route-12's placement, the last clock branch buffers moved to their loads (14 of 16, 986.6 um): tree-stage repair setup -6.3 ps, hold -5.1 ps (1,106 hold buffers); global route no overflow, setup -22.4 ps, hold -9.0 ps (10 ps margin); detailed route stopped once release-4 took its place
+     - -22.4
+     - -31.7
+     - -9.0 (margin 10)
+     - 0
+     - \-
+     - \-
+     - :doc:`release4_pass`
+   * - release-4
+     - both
+     - d050d02
+     - ``make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record`` in a clean clone with an empty build folder; see the record for its end
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release4_pass`
+   * - bank-signoff-19
+     - ``pcl_bank``
+     - d050d02
+     - ``signoff run`` whole inside release-4, recorded: SIGNOFF FAIL (lvs, clocks); open routing, slack, electrical; 6 router markers after 30 iterations (2 shorts); port register skew 39.2 ps, met; 27 pins over the slew limit, worst 469 ps
+     - +0.4
+     - 0.0
+     - -6.3 SS, -14.7 FF
+     - 0
+     - 6 markers
+     - 2,162
+     - :doc:`release4_pass`
+   * - bank-route-15
+     - ``pcl_bank``
+     - d050d02 + probe
+     - bank-route-14's tree with 20% slew and capacitance margins in the repair after global routing (probe setting): 134 nets buffered (89 before), global route setup -22.5 ps, hold -12.2 ps (10 ps margin); 10 router markers after 30 iterations; setup before the ECO -100.2 ps
+     - +0.1
+     - \-
+     - -4.9 FF
+     - 0
+     - 10 markers
+     - 2,180
+     - :doc:`release4_pass`
+   * - bank-signoff-20
+     - ``pcl_bank``
+     - d050d02 + probe
+     - ``signoff run --only`` (layout and timing checks) on bank-route-15, not a sign-off: FAIL (lvs, clocks); 3 shorts; 20 pins over the slew limit, worst 515 ps (a write data net whose repeaters the setup repair removed); port register skew 33.5 ps
+     - +0.1
+     - \-
+     - met SS, -4.9 FF
+     - 0
+     - 10 markers
+     - 2,180
+     - :doc:`release4_pass`
+
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

@@ -1,0 +1,87 @@
+Thirteenth pass: the bank's clock branches at their loads, and release-4
+========================================================================
+
+This pass found why the bank's port registers stood late and its key
+inputs missed hold, moved the bank's last clock branch buffers to their
+loads and raised the router's cap to 30 iterations (commit d050d02), and
+built both levels from a clean checkout of that commit (release-4). Beside
+the release, two bank builds from the same tree tried electrical margins
+and no buffer removal in the repair after global routing (bank-route-15,
+bank-route-16). The release ran on 8 threads with 6 sign-off workers; the
+bank builds beside it on 6 threads.
+
+The bank's clock branches
+-------------------------
+
+In bank-signoff-18 the bank's port registers came up to 49.3 ps after the
+clock mean (``key_valid_q``; limit 42 ps) and the key inputs missed hold
+at FF by 9.1 ps behind eight hold buffers a bit. The capture clock of
+``key_q[6]`` at FF came 95 ps after the reference register's, and almost
+all of it was on one leaf: ``clkbuf_leaf_49`` took 141 ps from its
+driver's output to its own, though its 16 sinks lie within 5 um of it.
+
+A session on the routed bank with the sign-off parasitics at SS listed
+every clock buffer with the distance to its farthest load and the slew at
+its input (a probe script outside the flow). The last branch level of the
+tree builder's H-tree sits on an even grid, and the builder gives each
+branch point at most eight leaves. The leaves crowd along the spine edge,
+where the port registers are, so the branch points there took their share
+and the rest went to points up to 170 um west:
+
+.. code-block:: text
+
+   clkbuf_4_14__f  BUFx24 at (230.3, 54.5)   9 leaves, farthest 171.8 um (clkbuf_leaf_48 at x 352)
+   clkbuf_4_13__f  BUFx24 at (230.3, 125.3)  9 loads,  farthest 159.7 um
+   clkbuf_4_15__f  BUFx24 at (230.3, 49.7)   9 leaves, farthest 148.9 um
+   clkbuf_4_1__f   BUFx24 at (122.3, 14.0)   8 leaves, farthest 131.1 um
+   leaf inputs     arrival 224.0 to 340.6 ps, slew 16 to 317 ps at SS
+
+The latest leaves, with 295 to 317 ps of input slew, were the nine on
+``clkbuf_4_14__f`` and ``clkbuf_4_15__f``, which clock the key and valid
+registers.
+
+A probe of the tree stage from the placed bank (the tree builder with the
+flow's arguments, then each change, timed on placement wires at SS) gave:
+
+.. code-block:: text
+
+   tree builder alone                      leaf inputs 298.9 to 384.1 ps, worst slew 313.4 ps; registers 5% 331.2, mean 369.0, 95% 439.6, last 442.7 ps
+   last branch level moved to its loads    leaf inputs 295.2 to 345.2 ps, worst slew  89.6 ps; registers 5% 330.9, mean 355.1, 95% 376.6, last 386.0 ps
+   the two last levels moved               registers 5% 333.2, 95% 414.9 ps
+   the three last levels moved             registers 5% 343.6, 95% 409.1 ps
+   last level moved, repair_clock_nets 60  registers mean 411.3, 95% 471.7 ps
+
+The tree stage now moves each buffer that drives leaf buffers to the
+centre of its loads' bounding box, and only that level (commit d050d02).
+In the flow (bank-route-14, which started from bank-route-12's placement
+and was stopped in detailed routing once the release took its place),
+14 of the 16 buffers moved, 986.6 um in all, and:
+
+.. code-block:: text
+
+   repair after the tree    setup -20.2 -> -6.3 ps, hold -66.5 -> -5.1 ps (1,106 hold buffers, 3 before)
+   repair after global route setup -23.7 -> -22.4 ps; hold -20.0 -> -9.0 ps (10 ps margin); no overflow
+
+The release built the same bank from synthesis (the tree stage's and
+global route's figures came out equal to bank-route-14's, line for line).
+
+Electrical margins after global routing (bank-route-15)
+-------------------------------------------------------
+
+From bank-route-14's tree stage, with the repair after global routing set
+to 20% inside the slew and capacitance limits (a setting of this probe,
+in the global route hook), repair_design buffered 134 nets (214 buffers)
+where the flow's settings buffered 89 (113), setup at global route ended
+at -22.5 ps and hold at -12.2 ps within its 10 ps margin, with no
+overflow. Timed on its global routes at SS, 29 pins were over 270 ps, where
+bank-route-14 had 287; 21 were still over 320 ps, among them
+``place9426/A`` at 453 ps. Routed on 6 threads, the router ended at 10
+markers after its cap of 30, and the route's timing before the ECO was
+setup -100.2 ps at SS, which the ECO took to +0.1 ps.
+
+bank-signoff-20 (``signoff run --only
+design,placement,grid,routing,lvs,parasitics,corners,slack,clocks,electrical,ir``
+on bank-route-15, 4 workers; a partial run, so no sign-off) ends ``SIGNOFF
+FAIL pcl_bank (not signed off): 6 passed; failed: lvs, clocks; open:
+routing, slack, electrical``. The clocks item fails only because the
+pending row for the port register skew has nothing left to cover.

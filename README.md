@@ -29,16 +29,17 @@ so hold at FF into the banks missed by 13.4 ps and three banks missed their
 output budget. `signoff run --release` was not run on release-3.
 
 Since release-3, the bank's 256 rule-enable registers take the reset from
-a register of `rst_n` (commit 7ce83bd), because the spine's reset arrives
-late in the cycle and its direct path missed setup by 30.2 ps on 78
-endpoints. Built with it (bank-signoff-18, not yet in a release), the bank
-misses setup by 1.6 ps on one endpoint and its port register skew falls
-from 59.6 to 49.3 ps, but hold at FF is -9.1 ps and the router left 37
-markers with 11 shorts at its cap of 15 iterations, so LVS fails. The
-shift-mode hold stage now gives the AXI write data ports their own 35 ps
-pass, and the tree stage copes with the tree builder's dummy loads
-(commit 479250c); no top with these changes has been routed. See [the
-twelfth pass's record](runs/release3_pass.rst).
+a register of `rst_n` (commit 7ce83bd), the shift-mode hold stage gives the
+AXI write data ports their own 35 ps pass (commit 479250c), and the bank's
+tree stage moves its last clock branch buffers to their loads, which the
+tree builder had left up to 170 um away (commit d050d02). release-4, a
+clean build of d050d02, had built and signed off its bank, and not yet its
+top, when this was written. Its bank (bank-signoff-19) meets setup
+(+0.4 ps at SS), its port register skew (39.2 ps against 42) and its clock
+pin slew, and misses hold by 6.3 ps at SS and 14.7 ps at FF, 27 pins over
+the slew limit (worst 469 ps) and routing: 6 markers with 2 shorts after
+30 iterations, so LVS fails. See [the thirteenth pass's
+record](runs/release4_pass.rst) and [the twelfth's](runs/release3_pass.rst).
 
 Closed at both levels: function, coverage, mutants, equivalence, gate-level
 simulation, static drop and LVS; routing at the top; the top's clock pin
@@ -99,19 +100,21 @@ a colon there.
   at FF at the key ports, shift hold -1.2 ps at TT at the AXI write data
   ports. top-route-13 on the same flow had setup -0.85 ps and shift hold
   -5.2 ps, so these small misses move from build to build.
-- Bank timing. Setup -30.2 ps at SS from the port `rst_n` and hold -6.7 ps
-  at FF in every release bank. With the registered enable reset
-  (bank-signoff-18): setup -1.6 ps on one endpoint, hold -9.1 ps at FF on
-  41 key inputs.
-- Bank routing. 5 markers at the router's cap of 15 iterations in the
-  release bank; 37 with 11 shorts (LVS fails) in the build with the
-  registered enable reset, still falling at the cap.
-- Bank slew and clocks. 42 pins over the slew limit (worst 689 ps) and port
-  registers up to 60 ps from their mean in the release bank; 54 pins
-  (worst 374 ps) and 49.3 ps with the registered enable reset. An insertion
-  ECO stage for the slew and hold misses was written, but its detailed
-  route ran out of memory beside the other builds and it is not in the
-  flow.
+- Bank timing. release-4's bank (bank-signoff-19) meets setup and misses
+  hold by 6.3 ps at SS (a scan hop) and 14.7 ps at FF (`key_q` into a
+  table SRAM's address pins, 14 endpoints). Every earlier release bank
+  missed setup by 30.2 ps from the port `rst_n`.
+- Bank routing. 6 markers with 2 shorts after the router's cap of 30
+  iterations in release-4's bank, at two spots (the east logic beside the
+  last column and the third channel), so LVS fails; a build with
+  electrical margins left 10 markers at the same spots (bank-route-15).
+- Bank slew. 27 pins over the slew limit in release-4's bank (worst
+  469 ps): the setup repair after global routing removed the repeaters of
+  a write data net to the far column, after the electrical repair had run.
+  The bank's port register skew (39.2 ps) and clock pin slew now pass.
+  An insertion ECO stage for the slew and hold misses was written, but its
+  detailed route ran out of memory beside the other builds and it is not
+  in the flow.
 - Flat timing and the clock tree across both levels. Insertion 635.3 ps at
   a bank's table SRAM against 595 ps, and skew 183.2 ps against 100 ps: the
   banks' own trees clock their SRAMs over a window of about 160 ps. The
