@@ -65,6 +65,81 @@ and was stopped in detailed routing once the release took its place),
 The release built the same bank from synthesis (the tree stage's and
 global route's figures came out equal to bank-route-14's, line for line).
 
+Release run (release-4)
+-----------------------
+
+release-4: ``make signoff NUM_CORES=8 SIGNOFF_CORES=6 SIGNOFF_FLAGS=--record``
+in a clean clone of commit d050d02 with an empty build folder, started at
+01:45; the bank builds of this pass shared the machine with it.
+
+Bank, bank-signoff-19 (inside release-4). The router's counts by
+iteration, 1 hour 23 minutes on 8 threads:
+
+.. code-block:: text
+
+   16694 6854 6143 1435 947 675 542 463 395 345 222 155 125 93 68 46
+   46 44 34 34 24 19 11 11 11 11 11 7 7 6 6
+
+The post-route ECO took setup at SS from -65.1 to +0.4 ps with 1,100
+swaps. The run ends ``SIGNOFF FAIL pcl_bank (not signed off): 22 passed;
+failed: lvs, clocks; open: routing, slack, electrical``; the clocks item
+fails only because the pending row for the port register skew has nothing
+left to cover, and the row is now taken out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-signoff-17 (release-3)
+     - bank-signoff-18 (registered reset)
+     - bank-signoff-19 (release-4)
+   * - setup at SS
+     - -30.2 ps, 78 endpoints
+     - -1.6 ps, 1 endpoint
+     - +0.4 ps, met
+   * - hold
+     - -6.7 ps at FF, 3 endpoints
+     - -9.1 ps at FF, 41 endpoints (``in_key`` to ``key_q``)
+     - -6.3 ps at SS, 4 endpoints (``u_prio.index[1]`` to the scan input of ``wr_data_q[22]``); +5.1 ps at TT; -14.7 ps at FF, 14 endpoints (``key_q[88]`` to ``u_table[14].u_ram/addr_in[4]``)
+   * - port register skew at SS
+     - 59.6 ps, 7 of 703 over
+     - 49.3 ps, 41 of 450 over
+     - 39.2 ps (``partial_q[768]``), none of 450 over; 39.5 ps at TT and FF
+   * - clock pin slew at TT
+     - 30.6 ps
+     - \-
+     - 33.5 ps
+   * - pins over the slew limit at SS
+     - 42, worst 689 ps
+     - 54, worst 374 ps
+     - 27, worst 469 ps (``place9426/A``)
+   * - router markers
+     - 3 at the cap of 15 (5 in the routing check, no short)
+     - 37 at the cap of 15 (11 shorts)
+     - 6 at the cap of 30 (2 shorts, which LVS finds)
+   * - static drop
+     - 0.46%, 0.45%
+     - \-
+     - 0.46%, 0.45%
+   * - cell area
+     - 2,261 um2
+     - 2,172 um2
+     - 2,162 um2
+
+The six markers lie at two spots: four at the east logic beside the last
+column, around (311, 60) um (M3 spacings between VSS stack pads and
+``_01257_``, and an M2 short between ``_01255_`` and ``_01256_``), and two
+in the third channel around (217.5, 105.5) um (an M3 spacing to VSS and an
+M3 short between VDD and ``u_table[14].read_data[59]``).
+
+The worst slew pins sit on one kind of net. ``place9431``, a BUFx5 at
+(223.1, 94.0) um, drove six loads within 100 um after placement and after
+the tree stage, and nine over 180 um after global routing: the setup repair
+there removed 27 buffers, among them the repeaters towards the far
+column's SRAMs (``u_table[4]`` and the repeaters at x 43 um), after the
+electrical repair of the same stage had run. Its far loads then took up to
+469 ps of slew at SS.
+
 Electrical margins after global routing (bank-route-15)
 -------------------------------------------------------
 
