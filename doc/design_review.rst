@@ -53,10 +53,12 @@ Faults in the plan
        476.9 ps at SS against the boundary registers' 489.8 ps on the
        routed top (top-signoff-15; 496.6 ps against 457.3 ps in
        release-2's top-signoff-14, built without the spread). Flat
-       insertion is 635.3 ps at a table SRAM of a bank, over 595 ps
-       (flat-13 in release-3, open; 632.1 ps in flat-11, 621.2 ps in
-       flat-12). In release-3 the AXI registers stood at 461.9 ps at SS
-       against the boundary registers' 486.0 ps (top-signoff-16).
+       insertion is 582.9 ps at a table SRAM of a bank, within 595 ps,
+       since the bank's last clock branches stand at their loads (flat-14
+       in release-4; 635.3 ps in flat-13, 632.1 ps in flat-11). In
+       release-4 the AXI registers stood at 430.8 ps at SS against the
+       boundary registers' 468.7 ps (top-signoff-17; 461.9 ps against
+       486.0 ps in release-3's top-signoff-16); flat skew is still open.
    * - R7
      - A 1.4% top share of the 2% IR budget is short of the 1.67% that the
        top needs at a 50 um bump pitch.

@@ -489,9 +489,14 @@ Clocks
 drives the flops and the 21 SRAMs. It is rooted at the bank's clock pin on
 the spine edge. Each SRAM has a clock buffer of its own beside the nearest
 leaf buffer of the flops' tree, fed from that leaf's input, and every clock
-buffer sits on an M5 strap pair. The bank's write data register sits behind
-a clock gate whose branch lands at the other flops' mean. At SS the bank's
-tree takes about 340 ps from its pin.
+buffer sits on an M5 strap pair. The tree builder's last branch points lie
+on an even grid and take at most eight leaves each; each buffer that drives
+leaf buffers is then moved to the centre of its loads, since the leaves
+crowd along the spine edge and were fed from up to 170 um away. The bank's
+write data register sits behind a clock gate whose branch lands at the
+other flops' mean. At SS the bank's registers' mean comes 249 to 255 ps
+after its pin and its latest SRAM about 342 ps after it (flat-14, release-4;
+about 380 ps before the branch buffers were moved).
 
 At the top, a trunk of BUFx16f repeaters, one every 80 um or less, runs from
 a buffer at the clock port to each bank's clock pin. The north banks' pins

@@ -1826,6 +1826,72 @@ diagnosis and the fix.
      - 10 markers
      - 2,180
      - :doc:`release4_pass`
+   * - top-signoff-17
+     - ``ember_pcl``
+     - d050d02
+     - ``signoff run`` whole inside release-4, recorded: SIGNOFF FAIL (drc only on the stale pending row; the deck is clean); open slack, levels; router converged in 12 iterations; hold met in both modes at every corner; port register skew 32.2 ps; IR 0.86%, 0.77%
+     - -22.5
+     - -22.5
+     - +7.6 FF, +2.8 shift FF
+     - 0
+     - clean
+     - 2,834
+     - :doc:`release4_pass`
+   * - flat-14
+     - both
+     - d050d02
+     - flat timing inside release-4: FAIL; setup -22.5 ps; hold -2.3 ps SS, -14.7 ps FF (inside the banks); insertion 582.9 ps, met; skew 163.2 ps; outputs missed in three placements (588.0 to 596.1 ps); spine 19 to 22 ps before the banks
+     - -22.5
+     - -22.5
+     - -14.7 FF
+     - \-
+     - \-
+     - \-
+     - :doc:`release4_pass`
+   * - scan-14, xcheck-16, targets-14
+     - both
+     - d050d02
+     - inside release-4: scan shift through every chain of both levels, the RTL's four-state reset run, the layout targets (SLVT 5.6%): all PASS, and their bad inputs caught
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release4_pass`
+   * - bank-route-16
+     - ``pcl_bank``
+     - 7a448ea
+     - bank-route-14's tree with the repair after global routing at 20% electrical margins and no buffer removal: 134 nets buffered, none removed, global route setup -24.2 ps, hold -12.2 ps (10 ps margin), 3 pins over 320 ps on its global routes; 1 router marker after 30 iterations; setup before the ECO -58.8 ps
+     - +0.1
+     - \-
+     - -6.1 FF
+     - 0
+     - 1 marker
+     - 2,182
+     - :doc:`release4_pass`
+   * - bank-signoff-21
+     - ``pcl_bank``
+     - 7a448ea
+     - ``signoff run --only`` (layout and timing checks) on bank-route-16, not a sign-off: FAIL (clocks, on the stale pending row); LVS clean; 1 M2 spacing marker; 5 pins over the slew limit, worst 329 ps; hold met at SS, -6.1 ps at FF; port register skew 34.3 ps
+     - +0.1
+     - \-
+     - met SS, -6.1 FF
+     - 0
+     - 1 marker
+     - 2,182
+     - :doc:`release4_pass`
+   * - handoff-12, xcheck-17
+     - both
+     - d050d02
+     - ``make handoff`` and ``make xcheck-gates`` on release-4's build: all 19 views built and read back; no control output unknown in the final netlists
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release4_pass`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.

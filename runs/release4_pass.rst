@@ -140,6 +140,73 @@ column's SRAMs (``u_table[4]`` and the repeaters at x 43 um), after the
 electrical repair of the same stage had run. Its far loads then took up to
 469 ps of slew at SS.
 
+Top, top-signoff-17 (inside release-4). The clock balance kept its chain
+(bank registers and core registers both at 502.3 ps on placement wires,
+against a bank mean of 267.1 ps after its pin at SS in the new views).
+The shift-mode hold stage took shift hold from -107.8 to +12.9 ps and the
+AXI write data ports' data pins from 22.6 to 35.1 ps. The repair after
+global routing took FF hold from -76.7 to +13.4 ps and ended with setup
++0.3 ps at SS. The router converged in 12 iterations, 1 hour 27 minutes:
+
+.. code-block:: text
+
+   10812 2371 1811 310 155 46 41 22 22 2 2 0
+
+The post-route ECO took setup at SS from -67.1 to -22.5 ps with 217 swaps.
+The run ends ``SIGNOFF FAIL ember_pcl (not signed off)``: drc fails only
+because the pending row for the bank's M4 marker has nothing left to
+cover (the deck is clean), slack is open on one setup endpoint, and levels
+is open because the bank fails.
+
+.. code-block:: text
+
+   setup/func/SS        -0.022518 ns, u_range.g_checker[2].g_bounds[3].value[7] to u_axi.axi_rdata[31]/D; 1 of 8000 endpoints
+   hold/func            +35.4 ps at SS, +19.5 ps at TT, +7.6 ps at FF: met
+   hold/scan_shift      +24.7 ps at SS, +10.4 ps at TT, +2.8 ps at FF: met
+   port_skew            clk_core 32.2 ps at SS (limit 42), clk_axi 38.5 ps (limit 84)
+   clock pin slew       44.4 ps at TT (limit 60)
+   slew                 0 pins over; worst u_ingress.write_data[40]/D 0.316 ns at SS
+   drc, routing, lvs    clean
+   ir                   0.86% on VDD, 0.77% on VSS, 0.15% and 0.22% on the sensor's rails
+   cells                2,834 um2 (19,157 placed)
+
+Against top-signoff-16 (release-3): hold is met in both modes at every
+corner (func FF -2.9 ps and shift TT -1.2 ps before), so the write data
+ports' own pass (commit 479250c) held after routing; the deck's two M4
+markers, which were the bank's, are gone with the new bank; setup misses
+by 22.5 ps where it missed by 13.6 ps, on the same kind of path, from a
+range checker's register at the spine's south end to the AXI read data
+register at its north end.
+
+Own checks (inside release-4). Flat timing (flat-14) fails:
+
+.. code-block:: text
+
+   func SS   setup -22.5 ps (the top's path above); hold -2.3 ps (u_bank_sw/u_prio.index[1] to the scan input of wr_data_q[22])
+   func SS   clock_insertion 582.9 ps at u_bank_nw/u_table[14].u_ram/clk, limit 595 ps: PASS
+   func SS   clock_skew 163.2 ps, earliest 419.7 ps at u_axi.stage_target[3]/CLK, limit 100 ps
+   func SS   bank pins 232.5 to 241.2 ps, bank trees 249.2 to 255.1 ps, spine 468.7 ps; bank registers' means 487.3 to 490.5 ps
+   func SS   port_input 454.4 to 509.0 ps against 520 ps, met; port_output 559.0 ps at u_bank_nw, met, 588.0 to 596.1 ps at u_bank_sw, u_bank_se and u_bank_ne
+   func TT   setup +159.2 ps, hold +5.9 ps: PASS
+   func FF   hold -14.7 ps, TNS -406.9 ps (key_q[88] to u_table[14].u_ram/addr_in[4] inside each bank)
+   shift SS  hold -2.3 ps; shift FF hold -14.7 ps (the same paths inside the banks)
+   sensor    setup and hold pass at SS, TT and FF
+
+Every flat hold miss now lies inside a bank, on the bank's own misses;
+the stations-to-banks paths (-13.4 ps in flat-13) and the forwarded AXI
+clock (-28.4 ps) are met. The insertion delay passes for the first time
+(635.3 ps in flat-13): the bank's tree now takes its latest SRAM about 342
+ps after its pin, where it took about 380. The spine stands 19 to 22 ps
+before the banks' registers.
+
+``make handoff`` on the same build (handoff-12) built and read back all 19
+views of both levels and the sensor, and ``make xcheck-gates`` (xcheck-17)
+passed on the final netlists of both levels. The routed top's picture in
+the README is drawn from release-4's GDS.
+
+The release took 4 hours 28 minutes (01:45 to 06:13) and ended "signoff:
+a step failed" (signoff-bank, signoff-top and own-checks: flat-timing).
+
 Electrical margins after global routing (bank-route-15)
 -------------------------------------------------------
 
@@ -160,3 +227,84 @@ on bank-route-15, 4 workers; a partial run, so no sign-off) ends ``SIGNOFF
 FAIL pcl_bank (not signed off): 6 passed; failed: lvs, clocks; open:
 routing, slack, electrical``. The clocks item fails only because the
 pending row for the port register skew has nothing left to cover.
+
+No buffer removal after global routing (bank-route-16)
+------------------------------------------------------
+
+release-4's worst slew pins came from the setup repair after global
+routing, which removed the repeaters of a write data net after the
+electrical repair had run (see above). From bank-route-14's tree, the
+global route hook now sets 20% slew and capacitance margins for that
+stage's electrical repair and ``SKIP_BUFFER_REMOVAL`` for its setup repair
+(commit 7a448ea). At global route, repair_design buffered 134 nets (214
+buffers), the setup repair removed none and ended at -24.2 ps (-22.4 ps
+with removal), and hold ended at -12.2 ps within its 10 ps margin. Timed on
+its global routes at SS, 3 pins were over 320 ps (21 in bank-route-15) and
+8 over 270 ps. The first start of its detailed route was stopped by the
+memory guard beside the other routes; run again on 6 threads, the router
+ended at one marker:
+
+.. code-block:: text
+
+   16490 6767 5998 1330 769 608 456 418 302 278 248 130 68 32 31 31
+   13 16 12 5 5 1 1 1 1 1 1 1 1
+
+The post-route ECO took setup at SS from -58.8 to +0.1 ps. bank-signoff-21
+(``signoff run --only`` with the same checks as bank-signoff-20, 4
+workers, not a sign-off) ends ``SIGNOFF FAIL pcl_bank (not signed off): 7
+passed; failed: clocks; open: routing, slack, electrical``; the clocks item
+fails only on the stale pending row, as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank-signoff-19 (release-4)
+     - bank-signoff-20 (margins)
+     - bank-signoff-21 (margins, no removal)
+   * - setup at SS
+     - +0.4 ps
+     - +0.1 ps
+     - +0.1 ps
+   * - hold at SS
+     - -6.3 ps, 4 endpoints
+     - met
+     - met
+   * - hold at FF
+     - -14.7 ps, 14 endpoints
+     - -4.9 ps, 15 endpoints
+     - -6.1 ps, 18 endpoints (``wr_data_q[6]`` to the scan input of ``enable_q[53]``)
+   * - port register skew at SS
+     - 39.2 ps
+     - 33.5 ps
+     - 34.3 ps
+   * - pins over the slew limit at SS
+     - 27, worst 469 ps
+     - 20, worst 515 ps
+     - 5, worst 329 ps (``place10139/A``); 1 at TT and FF
+   * - router markers after 30 iterations
+     - 6, 2 shorts
+     - 10, 3 shorts
+     - 1, no short (an M2 spacing between ``u_table[16].u_ram`` and ``net8912``)
+   * - LVS
+     - 2 shorts
+     - 3 shorts
+     - clean
+   * - cell area
+     - 2,162 um2
+     - 2,180 um2
+     - 2,182 um2
+
+The change is in the flow (commit 7a448ea) but not yet in a release, and
+no top has been built on this bank.
+
+Not run
+-------
+
+- ``signoff run --release`` on release-4: the bank's sign-off fails (LVS)
+  and the top's is open on one setup endpoint, and the release bars allow
+  nothing open, so neither run could pass.
+- A top on bank-route-16, and a whole sign-off run of that bank: the
+  session's time went to the release.
+- The router's remaining markers were not worked on; they sit at the same
+  two spots in release-4's bank and in bank-route-15.

@@ -11,39 +11,39 @@ thermal and droop sensor interface. A result leaves 12 cycles after its key.
 
 ![Routed top: four banks around the spine, M2 to M7](doc/images/ember_pcl_routed.png)
 
-The routed top above is drawn from its GDS (release-3, signed off as
-top-signoff-16), with the four routed banks merged in.
+The routed top above is drawn from its GDS (release-4, signed off as
+top-signoff-17), with the four routed banks merged in.
 
 The design is **not signed off**, and release 1.0 is not declared.
 Closure has not ended (see `signoff/pending`).
 
-The last release run, release-3, built both levels from a clean checkout of
-commit 191f522 with an empty build folder (`make signoff`, 4 hours 31
-minutes on 8 threads beside other builds). Both sign-off runs end OPEN,
-not FAIL. The bank came out the same as release-1's and release-2's to the
-bit. The top met its clock, slew and IR limits and routed clean, and
-missed setup by 13.6 ps at SS on two AXI read data paths, func hold at FF
-by 2.9 ps at the key ports and shift hold at TT by 1.2 ps at the AXI write
-data ports. Flat, the spine took its clock 20 to 34 ps before the banks,
-so hold at FF into the banks missed by 13.4 ps and three banks missed their
-output budget. `signoff run --release` was not run on release-3.
+The last release run, release-4, built both levels from a clean checkout of
+commit d050d02 with an empty build folder (`make signoff`, 4 hours 28
+minutes on 8 threads beside other bank builds). Neither sign-off run
+passes. The bank meets setup, its port register skew and its clock pin
+slew for the first time, and misses hold (6.3 ps at SS, 14.7 ps at FF),
+the slew limit on 27 pins and routing: the router left 6 markers with 2
+shorts, so LVS fails. The top routes, checks and extracts clean, meets
+hold in both modes at every corner and its clock, slew and IR limits, and
+misses setup by 22.5 ps at SS on one path from a range checker's register
+into the AXI read data register. Flat, the clock insertion delay meets
+595 ps (582.9 ps), every hold miss lies inside the banks, and the skew
+(163.2 ps) and three banks' output budgets still miss. `signoff run
+--release` was not run on release-4: neither level could pass it.
 
-Since release-3, the bank's 256 rule-enable registers take the reset from
-a register of `rst_n` (commit 7ce83bd), the shift-mode hold stage gives the
-AXI write data ports their own 35 ps pass (commit 479250c), and the bank's
-tree stage moves its last clock branch buffers to their loads, which the
-tree builder had left up to 170 um away (commit d050d02). release-4, a
-clean build of d050d02, had built and signed off its bank, and not yet its
-top, when this was written. Its bank (bank-signoff-19) meets setup
-(+0.4 ps at SS), its port register skew (39.2 ps against 42) and its clock
-pin slew, and misses hold by 6.3 ps at SS and 14.7 ps at FF, 27 pins over
-the slew limit (worst 469 ps) and routing: 6 markers with 2 shorts after
-30 iterations, so LVS fails. See [the thirteenth pass's
-record](runs/release4_pass.rst) and [the twelfth's](runs/release3_pass.rst).
+Since release-4, the bank's repair after global routing works 20% inside
+the electrical limits and removes no buffers (commit 7a448ea). Built from
+release-4's tree with it (bank-route-16, checked in part as
+bank-signoff-21, not yet in a release), the bank leaves one router marker
+and no short, so LVS passes, 5 pins over the slew limit (worst 329 ps), and
+hold met at SS and 6.1 ps short at FF. See [the thirteenth pass's
+record](runs/release4_pass.rst).
 
 Closed at both levels: function, coverage, mutants, equivalence, gate-level
-simulation, static drop and LVS; routing at the top; the top's clock pin
-slew, port register skew and slew limit; the sensor pins.
+simulation and static drop; the bank's port register skew and clock pin
+slew; at the top, routing, DRC, LVS, hold in both modes, clock pin slew,
+port register skew and the slew limit; flat, the insertion delay and the
+sensor pins.
 
 The RTL was frozen at commit c3dd035. The two changes since, the bank
 stations and the rule enables' registered reset, have their reasons from
@@ -51,39 +51,39 @@ flat-7 and bank-signoff-16 in their commit messages.
 
 ## Targets and results
 
-The figures come from release-3 (commit 191f522, both levels built from a
-clean checkout): bank-signoff-17 and top-signoff-16 and the own checks
-flat-13, targets-13, scan-13 and xcheck-14 inside it (record
-[runs/release3_pass.rst](runs/release3_pass.rst)). All runs are listed in
+The figures come from release-4 (commit d050d02, both levels built from a
+clean checkout): bank-signoff-19 and top-signoff-17 and the own checks
+flat-14, targets-14, scan-14 and xcheck-16 inside it (record
+[runs/release4_pass.rst](runs/release4_pass.rst)). All runs are listed in
 [runs/index.rst](runs/index.rst). Line and branch coverage are from the
-same run's sign-off. The hand-off views (handoff-11) and the four-state run
-of the final netlists (xcheck-15) were run on the same build.
+same run's sign-off. The hand-off views (handoff-12) and the four-state run
+of the final netlists (xcheck-17) were run on the same build.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-17, top-signoff-16 (bench `+test=workload`) |
-| Key to result latency | at most 12 cycles | 12 (11 before the bank stations) | bank-signoff-17, top-signoff-16 |
-| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-17, top-signoff-16 |
-| Line and branch coverage | 90% | 100% at both levels | bank-signoff-17, top-signoff-16 |
-| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-17, top-signoff-16 |
-| Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,261 um2 | bank-signoff-17 |
-| Bank setup and hold, extracted | no violation | setup -30.2 ps at SS (`rst_n` to a rule-enable register; 78 endpoints); hold -6.7 ps at FF (`scan_in` to the first scan flops; 3 endpoints) | bank-signoff-17 |
-| Bank routing, DRC and LVS | clean | 5 router markers, no short (cap of 15 iterations), one of them an M4 spacing that the deck finds through every bank copy at the top; deck clean in the windows it drew; LVS clean | bank-signoff-17 |
-| Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS | bank-signoff-17 |
-| Bank clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers 59.6 ps from the mean (7 of 703 over); clock pin slew 30.6 ps, met; 42 pins over the slew limit at SS, worst 689 ps | bank-signoff-17 |
-| Top setup and hold, extracted, bank views | no violation | setup -13.6 ps at SS (range control registers to `axi_rdata[1]`, 2 endpoints); func hold +22.1 ps at SS, +19.9 ps at TT, -2.9 ps at FF (`key_data` to the ingress register, 6 endpoints); shift hold +0.5 ps at SS, -1.2 ps at TT, -2.7 ps at FF | top-signoff-16 |
-| Top routing, DRC and LVS | clean | router: no violation after 12 iterations; routing check clean; deck 2 M4 spacing markers (M4.S.1), the bank's own; LVS clean | top-signoff-16 |
-| Top static IR drop at SS, bump map | 1.2% | 1.05% on VDD, 0.74% on VSS, 0.15% and 0.22% on the sensor's rails | top-signoff-16 |
-| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,800 um2 | top-signoff-16 |
-| Top clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers within 22.2 ps of the mean at SS, met; clock pin slew 33.2 ps at TT, met; no pin over the slew limit (worst 307 ps at SS) | top-signoff-16 |
-| Flat timing, both levels, extracted | no violation | func setup -13.6 ps at SS (the top's AXI read paths); hold +19.4 ps at SS, +10.8 ps at TT, -13.4 ps at FF (stations into the banks' inputs); shift setup met, hold +9.5 ps at SS, -28.4 ps at FF (`clk_axi_out`) | flat-13 |
-| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 635.3 ps (a table SRAM of `u_bank_nw`), 183.2 ps | flat-13 |
-| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 499.8 to 519.2 ps, met; outputs 543.0 to 583.5 ps, missed in three | flat-13 |
-| Sensor pins, setup and hold | no violation | met at SS, TT and FF | flat-13 |
-| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed; SLVT 7.9% of the cells | targets-13 |
-| Scan chains | 4 per bank, 4 in the spine | the bank's 4 and all 20 of the top shifted through the final netlists | scan-13 |
-| Four-state reset simulation | no control output unknown | none in the RTL run (xcheck-14) nor in the final netlists' run of both levels (xcheck-15; `xcheck-gates` is not part of `make signoff`) | xcheck-14, xcheck-15 |
-| Hand-off views | every view built and read back | all 19 views of both levels and the sensor | handoff-11 |
+| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-19, top-signoff-17 (bench `+test=workload`) |
+| Key to result latency | at most 12 cycles | 12 (11 before the bank stations) | bank-signoff-19, top-signoff-17 |
+| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-19, top-signoff-17 |
+| Line and branch coverage | 90% | 100% at both levels | bank-signoff-19, top-signoff-17 |
+| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-19, top-signoff-17 |
+| Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,162 um2 | bank-signoff-19 |
+| Bank setup and hold, extracted | no violation | setup +0.4 ps at SS, met; hold -6.3 ps at SS (a scan hop, 4 endpoints), +5.1 ps at TT, -14.7 ps at FF (`key_q` to a table SRAM's address pins, 14 endpoints) | bank-signoff-19 |
+| Bank routing, DRC and LVS | clean | 6 router markers with 2 shorts after the cap of 30 iterations; deck clean; LVS finds the 2 shorts | bank-signoff-19 |
+| Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS | bank-signoff-19 |
+| Bank clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers within 39.2 ps of the mean, met; clock pin slew 33.5 ps, met; 27 pins over the slew limit at SS, worst 469 ps | bank-signoff-19 |
+| Top setup and hold, extracted, bank views | no violation | setup -22.5 ps at SS (a range checker's register to `axi_rdata[31]`, 1 endpoint); func hold +35.4 ps at SS, +19.5 ps at TT, +7.6 ps at FF; shift hold +24.7 ps, +10.4 ps, +2.8 ps: met | top-signoff-17 |
+| Top routing, DRC and LVS | clean | router: no violation after 12 iterations; routing check, deck and LVS clean | top-signoff-17 |
+| Top static IR drop at SS, bump map | 1.2% | 0.86% on VDD, 0.77% on VSS, 0.15% and 0.22% on the sensor's rails | top-signoff-17 |
+| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,834 um2 | top-signoff-17 |
+| Top clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers within 32.2 ps of the mean at SS, met; clock pin slew 44.4 ps at TT, met; no pin over the slew limit (worst 316 ps at SS) | top-signoff-17 |
+| Flat timing, both levels, extracted | no violation | func setup -22.5 ps at SS (the top's AXI read path); hold -2.3 ps at SS, +5.9 ps at TT, -14.7 ps at FF, all inside the banks; shift setup met, hold -2.3 ps at SS and -14.7 ps at FF inside the banks | flat-14 |
+| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 582.9 ps (a table SRAM of `u_bank_nw`), met; skew 163.2 ps | flat-14 |
+| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 454.4 to 509.0 ps, met; outputs 559.0 ps at `u_bank_nw`, met, 588.0 to 596.1 ps at the other three | flat-14 |
+| Sensor pins, setup and hold | no violation | met at SS, TT and FF | flat-14 |
+| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed; SLVT 5.6% of the cells | targets-14 |
+| Scan chains | 4 per bank, 4 in the spine | the bank's 4 and all 20 of the top shifted through the final netlists | scan-14 |
+| Four-state reset simulation | no control output unknown | none in the RTL run (xcheck-16) nor in the final netlists' run of both levels (xcheck-17; `xcheck-gates` is not part of `make signoff`) | xcheck-16, xcheck-17 |
+| Hand-off views | every view built and read back | all 19 views of both levels and the sensor | handoff-12 |
 
 ## What is open
 
@@ -91,44 +91,40 @@ Every miss of the sign-off command stands in `signoff/pending` with its
 figure and what was tried, and the project's own checks have keys without
 a colon there.
 
-- DRC. The top's two M4 spacing markers at (226.8, 316.7) um are the
-  bank's own fault: a router patch on `u_table[15].read_data[198]` 18 nm
-  from a VDD stack pad, in every bank copy. It belongs to the bank's
-  routing row.
-- Top timing. release-3: setup -13.6 ps at SS on two paths from the range
-  checkers' control registers into the AXI read data register, hold -2.9 ps
-  at FF at the key ports, shift hold -1.2 ps at TT at the AXI write data
-  ports. top-route-13 on the same flow had setup -0.85 ps and shift hold
-  -5.2 ps, so these small misses move from build to build.
+- Top timing. release-4: setup -22.5 ps at SS on one path from a range
+  checker's register at the spine's south end into the AXI read data
+  register at its north end, in one core cycle (-13.6 ps in release-3,
+  -0.85 ps on top-route-13: the miss moves from build to build). The
+  repair after global routing met it on its own wires (+0.3 ps); routing
+  took it to -67.1 ps before the ECO.
 - Bank timing. release-4's bank (bank-signoff-19) meets setup and misses
   hold by 6.3 ps at SS (a scan hop) and 14.7 ps at FF (`key_q` into a
-  table SRAM's address pins, 14 endpoints). Every earlier release bank
-  missed setup by 30.2 ps from the port `rst_n`.
+  table SRAM's address pins, 14 endpoints). With commit 7a448ea
+  (bank-signoff-21, not a whole run) hold is met at SS and 6.1 ps short at
+  FF.
 - Bank routing. 6 markers with 2 shorts after the router's cap of 30
   iterations in release-4's bank, at two spots (the east logic beside the
-  last column and the third channel), so LVS fails; a build with
-  electrical margins left 10 markers at the same spots (bank-route-15).
+  last column and the third channel), so LVS fails. With commit 7a448ea
+  one marker (an M2 spacing at an SRAM's edge) and no short are left.
 - Bank slew. 27 pins over the slew limit in release-4's bank (worst
   469 ps): the setup repair after global routing removed the repeaters of
   a write data net to the far column, after the electrical repair had run.
-  The bank's port register skew (39.2 ps) and clock pin slew now pass.
-  An insertion ECO stage for the slew and hold misses was written, but its
-  detailed route ran out of memory beside the other builds and it is not
-  in the flow.
-- Flat timing and the clock tree across both levels. Insertion 635.3 ps at
-  a bank's table SRAM against 595 ps, and skew 183.2 ps against 100 ps: the
-  banks' own trees clock their SRAMs over a window of about 160 ps. The
-  spine stands 20 to 34 ps before the banks in release-3 (15 to 17 ps on
-  top-route-13), so hold at FF into the banks misses by 13.4 ps and three
-  banks miss their output budget.
+  With commit 7a448ea, 5 pins (worst 329 ps). An insertion ECO stage for
+  the last slew and hold misses was written, but its detailed route ran
+  out of memory beside the other builds and it is not in the flow.
+- Flat timing and the clock tree across both levels. Skew 163.2 ps against
+  100 ps (the banks' trees clock their SRAMs about 340 ps after their pins,
+  and the AXI port registers stand before the core mean); the spine stands
+  19 to 22 ps before the banks' registers, and three banks miss their
+  output budget by 28 to 36 ps. Every flat hold miss is a bank's own.
 - Bank views. A timing view gives each output one clock-to-output arc, the
   latest register's, so the top read hold from the banks' outputs 33 ps
   better than flat timing on the same path; the flat check is the guard.
 - Levels. The bank that the top was built with does not pass its own
   sign-off.
 - Release. `signoff run --release` failed at both levels on release-2
-  (release-bank-2, release-top-2) and was not run on release-3: the release
-  bars allow nothing open.
+  (release-bank-2, release-top-2) and was not run on release-3 or
+  release-4: the release bars allow nothing open.
 
 ## Building and testing
 
@@ -145,7 +141,7 @@ sign-off command whole on the bank and then on the top, and runs the
 project's own checks. The bank's route runs beside the top's synthesis to
 clock tree, and the bank's sign-off run beside the top's route. From an
 empty build folder it took 208 minutes with `NUM_CORES=8 SIGNOFF_CORES=6`
-(release-2, alone on the machine; release-3 took 4 hours 31 minutes beside
+(release-2, alone on the machine; release-4 took 4 hours 28 minutes beside
 other builds); the flow's default is `NUM_CORES=4`. A detailed route of
 either level takes about 20 GB, so run no more than two at once on a
 48 GB machine.
