@@ -11,8 +11,8 @@ thermal and droop sensor interface. A result leaves 12 cycles after its key.
 
 ![Routed top: four banks around the spine, M2 to M7](doc/images/ember_pcl_routed.png)
 
-The routed top above is drawn from its GDS (release-4, signed off as
-top-signoff-17), with the four routed banks merged in.
+The routed top above is drawn from its GDS (release-4, whose sign-off run
+is top-signoff-17), with the four routed banks merged in.
 
 The design is **not signed off**, and release 1.0 is not declared.
 Closure has not ended (see `signoff/pending`).
@@ -20,8 +20,8 @@ Closure has not ended (see `signoff/pending`).
 The last release run, release-4, built both levels from a clean checkout of
 commit d050d02 with an empty build folder (`make signoff`, 4 hours 28
 minutes on 8 threads beside other bank builds). Neither sign-off run
-passes. The bank meets setup, its port register skew and its clock pin
-slew for the first time, and misses hold (6.3 ps at SS, 14.7 ps at FF),
+passes. The bank meets setup and its port register skew for the first
+time, and its clock pin slew, and misses hold (6.3 ps at SS, 14.7 ps at FF),
 the slew limit on 27 pins and routing: the router left 6 markers with 2
 shorts, so LVS fails. The top routes, checks and extracts clean, meets
 hold in both modes at every corner and its clock, slew and IR limits, and
