@@ -144,7 +144,8 @@ Classification
 --------------
 
 Each bank holds ``RULES`` rules (256 unless the block is built otherwise),
-numbered from 0. Within one bank, rule ``r`` matches a key when it is enabled
+numbered from 0. Rules at or above ``RULES`` do not exist and never match,
+whatever the tables and the rule-enable vector hold there. Within one bank, rule ``r`` matches a key when it is enabled
 and, for every table ``t`` from 0 to 19, bit ``r`` of row ``s`` of table ``t``
 is 1, where ``s`` is search key bits ``6t+5`` down to ``6t``. The bank's
 winner is its matching rule with the lowest index. Its action word, row
@@ -203,7 +204,8 @@ edges of ``clk_axi_out``.
 * Address bits 1:0 are ignored. An address that is not in the map below
   returns ``SLVERR`` (``axi_bresp`` or ``axi_rresp`` = 2) and changes
   nothing, and a read of it returns 0. All other accesses return ``OKAY``,
-  except a rejected commit. A write to a read-only register returns ``OKAY``
+  except a rejected commit and a sensor write while the sensor domain is in
+  reset (see sensor). A write to a read-only register returns ``OKAY``
   and changes nothing.
 
 Register map
@@ -289,13 +291,14 @@ Register map
      - RO
      - AXI
      - 0
-     - [9:0] last temperature sample, [16] droop flag (as ``droop_flag``)
+     - [9:0] last temperature sample, [16] ``droop_flag`` at the accepting
+       edge
 
 Bits outside the listed fields read as 0. A write to ``ROW_COMMIT`` or
 ``SENSE_SAMPLE`` acts only when ``axi_wstrb[0]`` and ``axi_wdata[0]`` are
 both 1. Any other write to them returns ``OKAY`` and does nothing. Every
 write to ``SENSE_CTRL`` starts a transfer to the sensor, whatever its
-strobes.
+strobes. Both act only while the sensor domain is out of reset (see sensor).
 
 Registers in the core domain are written from AXI over a synchronous
 crossing and read back the same way. A key accepted from the fourth core
@@ -330,12 +333,14 @@ A row write replaces one row of one table of one bank. You stage the row in
    * - 21
      - Rule-enable vector
      - ignored
-     - All 256 bits, bit r enables rule r
+     - Bits 0 to ``RULES`` - 1, bit r enables rule r
 
 A commit whose target is above 21, or whose row is out of range for its
 target, is rejected: the write returns ``SLVERR``, nothing is written to the
-tables, and ``COMMIT_ERROR`` is set until the next accepted commit. A stride
-table row of 64 or above is therefore never written.
+tables, and ``COMMIT_ERROR`` is set until the next accepted commit. A read
+at the commit's accepting edge returns the old ``COMMIT_ERROR``, and a read
+at the next ``clk_axi_out`` edge the new one. A stride table row of 64 or
+above is therefore never written.
 
 An accepted commit sets ``COMMIT_BUSY``. The key port then drops
 ``key_ready`` for one cycle, and the row write takes that key slot down the
@@ -405,9 +410,20 @@ Sensor
 ``SENSE_CTRL`` and ``SENSE_SAMPLE`` start a transfer to the sensor interface
 on ``clk_sense``, with a four-phase request and acknowledge handshake.
 ``SENSE_BUSY`` is set from the edge after the accepting edge until the
-handshake has returned to idle. A control transfer takes about six
-``clk_sense`` periods. A write to either register while ``SENSE_BUSY`` is
-set is held until it clears.
+handshake has returned to idle. A ``STATUS`` read accepted at the next
+``clk_axi_out`` edge after the accepting edge returns ``SENSE_BUSY`` = 1. A
+control transfer takes about six ``clk_sense`` periods. A write to either
+register while ``SENSE_BUSY`` is set is held until it clears, unless the
+sensor domain is in reset.
+
+The sensor domain counts as in reset for sensor writes accepted from the
+4th ``clk_axi_out`` edge after the first ``clk_sense`` edge after
+``sense_rst_n`` falls, up to the 3rd ``clk_axi_out`` edge after the sensor
+interface leaves reset. Such a write is not held, whatever ``SENSE_BUSY``
+shows: it returns ``SLVERR`` and has no effect. ``SENSE_CTRL`` keeps its
+value, no transfer starts, and ``SENSE_BUSY`` and ``SENSE_DATA`` do not
+change because of it. Writes to other registers are never held by the
+sensor.
 
 A control transfer loads ``ENABLE`` and ``TRIM`` into the sensor. A sample
 raises the sensor's sample input for one ``clk_sense`` cycle, waits for its
@@ -423,11 +439,14 @@ Each accepted write is carried out exactly once, with these exceptions:
   cancelled write may still reach the sensor, but only once. After the AXI
   domain is released, the next transfer starts only after four ``clk_sense``
   edges and once the sensor side's acknowledge is low, so a cancelled request
-  can never acknowledge the next write.
+  can never acknowledge the next write. ``SENSE_BUSY`` can read 1 with no
+  transfer waiting, also after it has read 0, until four ``clk_sense``
+  periods after the AXI domain's reset is asserted.
 * A sensor reset keeps an acknowledge that the AXI side has not yet seen, so
   a finished transfer is not repeated. A transfer that the sensor interface
   has not yet taken, or a sample still waiting for valid, is taken again when
-  the sensor interface leaves reset, and ``SENSE_BUSY`` stays set until then.
+  the sensor interface leaves reset, and ``SENSE_BUSY`` stays set until it
+  completes. Sensor writes made meanwhile are rejected as above.
 
 Resets
 ------
@@ -458,7 +477,9 @@ reset.
    * - ``sense_rst_n``
      - The sensor interface (back to idle), the sensor's enable and trim
        inputs (the sensor is disabled), its temperature and ``droop_flag``.
-       ``SENSE_DATA`` bits 9:0 read 0 while it is asserted.
+       ``SENSE_DATA`` bits 9:0 are cleared and read 0 until the next sample
+       is stored. A sample that meets a sensor reset stores 0. Sensor
+       writes return ``SLVERR`` (see sensor).
      - Everything else, ``SENSE_CTRL`` included. Write ``SENSE_CTRL``
        again after a sensor reset to enable the sensor.
 
@@ -491,11 +512,14 @@ edge.
    * - ``sense_rst_n``
      - The sensor interface leaves reset at the 3rd ``clk_sense`` edge.
        ``droop_flag`` follows the sensor within four core cycles after the
-       4th. A waiting sensor transfer is then carried out.
+       4th. A waiting sensor transfer is then carried out. A sensor write
+       accepted up to the 3rd ``clk_axi_out`` edge after the 3rd
+       ``clk_sense`` edge returns ``SLVERR`` (see sensor).
 
 When ``sense_rst_n`` falls, ``droop_flag`` goes low within four core cycles
 after the 2nd ``clk_sense`` edge, and a read of ``SENSE_DATA`` accepted from
-the 4th ``clk_axi_out`` edge onward returns 0 in bits 9:0. When both ``axi_rst_n`` and ``rst_core_n`` are
+the 4th ``clk_axi_out`` edge after the first ``clk_sense`` edge after the fall
+onward returns 0 in bits 9:0. When both ``axi_rst_n`` and ``rst_core_n`` are
 released, the later of the two counts.
 
 Requests that meet
@@ -522,6 +546,8 @@ Requests that meet
      - The read returns the value from before the write.
    * - A sensor write while ``SENSE_BUSY`` is set
      - Held until ``SENSE_BUSY`` clears, then carried out.
+   * - A sensor write while the sensor domain is in reset
+     - Not held. Returns ``SLVERR`` and has no effect (see sensor).
    * - A reset and a transfer in progress
      - As given under resets and sensor.
 

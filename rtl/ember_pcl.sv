@@ -201,6 +201,7 @@ module ember_pcl #(
   logic              sense_enable;
   logic [5:0]        sense_trim;
   logic              sense_busy;
+  logic              sense_offline;
   logic [9:0]        sense_temperature;
 
   pcl_axi_regs #(
@@ -247,6 +248,7 @@ module ember_pcl #(
     .sense_enable         (sense_enable),
     .sense_trim           (sense_trim),
     .sense_busy           (sense_busy),
+    .sense_offline        (sense_offline),
     .sense_temperature    (sense_temperature),
     .droop_flag           (droop_flag)
   );
@@ -397,7 +399,9 @@ module ember_pcl #(
     .bank_write_data   (station_write_data[3])
   );
 
-  pcl_bank u_bank_sw (
+  pcl_bank #(
+    .RULES (RULES)
+  ) u_bank_sw (
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
@@ -416,7 +420,9 @@ module ember_pcl #(
     .out_action   (bank_action[0])
   );
 
-  pcl_bank u_bank_nw (
+  pcl_bank #(
+    .RULES (RULES)
+  ) u_bank_nw (
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
@@ -435,7 +441,9 @@ module ember_pcl #(
     .out_action   (bank_action[1])
   );
 
-  pcl_bank u_bank_se (
+  pcl_bank #(
+    .RULES (RULES)
+  ) u_bank_se (
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
@@ -454,7 +462,9 @@ module ember_pcl #(
     .out_action   (bank_action[2])
   );
 
-  pcl_bank u_bank_ne (
+  pcl_bank #(
+    .RULES (RULES)
+  ) u_bank_ne (
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
@@ -517,6 +527,7 @@ module ember_pcl #(
     .control_enable     (sense_enable),
     .control_trim       (sense_trim),
     .busy               (sense_busy),
+    .offline            (sense_offline),
     .temperature        (sense_temperature),
     .droop_flag         (droop_flag),
     .sensor_enable      (sensor_enable),

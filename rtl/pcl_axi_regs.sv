@@ -52,6 +52,7 @@ module pcl_axi_regs #(
   output logic              sense_enable,
   output logic [5:0]        sense_trim,
   input  logic              sense_busy,
+  input  logic              sense_offline,
   input  logic [9:0]        sense_temperature,
   input  logic              droop_flag
 );
@@ -105,6 +106,8 @@ module pcl_axi_regs #(
   logic port_enable;
   logic commit_busy;
   logic write_hold;
+  logic sense_write;
+  logic sense_reject_q;
   logic write_fire;
   logic read_fire;
 
@@ -121,8 +124,12 @@ module pcl_axi_regs #(
   assign write_fire = axi_awready & axi_awvalid & axi_wvalid;
   assign read_fire  = axi_arready & axi_arvalid;
 
-  assign write_hold = ((write_select.row_data | write_select.row_target | write_select.row_commit) & commit_busy)
-                    | ((write_select.sense_control | write_select.sense_sample) & sense_busy);
+  // A sensor write is held while a transfer is busy, unless the sensor
+  // domain is in reset. Then it is not held but rejected, so that it cannot
+  // keep the write slot for as long as the sensor reset lasts.
+  assign sense_write = write_select.sense_control | write_select.sense_sample;
+  assign write_hold  = ((write_select.row_data | write_select.row_target | write_select.row_commit) & commit_busy)
+                     | (sense_write & sense_busy & !sense_offline);
 
   // Raise both write readies for one cycle after both valids are seen. The
   // ready is a register because the port budgets leave no time for a path
@@ -132,6 +139,18 @@ module pcl_axi_regs #(
       write_ready_q <= 1'b0;
     end else begin
       write_ready_q <= axi_awvalid & axi_wvalid & !write_ready_q & !response_q & !write_hold;
+    end
+  end
+
+  // The rejection is decided at the edge that raises the readies, with the
+  // hold, and the address is stable until the accepting edge. A sensor reset
+  // that ends in between therefore cannot turn a write that was not held
+  // into a transfer while another is busy.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sense_reject_q <= 1'b0;
+    end else if (!write_ready_q) begin
+      sense_reject_q <= sense_write & sense_offline;
     end
   end
 
@@ -151,7 +170,7 @@ module pcl_axi_regs #(
       axi_bresp  <= OKAY;
     end else if (write_fire) begin
       response_q <= 1'b1;
-      axi_bresp  <= (!write_mapped | commit_reject) ? SLVERR : OKAY;
+      axi_bresp  <= (!write_mapped | commit_reject | sense_reject_q) ? SLVERR : OKAY;
     end else if (axi_bready) begin
       response_q <= 1'b0;
     end
@@ -259,7 +278,7 @@ module pcl_axi_regs #(
     if (!rst_n) begin
       sense_enable <= 1'b0;
       sense_trim   <= 6'd0;
-    end else if (write_fire & write_select.sense_control) begin
+    end else if (write_fire & write_select.sense_control & !sense_reject_q) begin
       if (axi_wstrb[0]) begin
         sense_enable <= axi_wdata[0];
       end
@@ -270,7 +289,7 @@ module pcl_axi_regs #(
   end
 
   assign sense_sample = write_select.sense_sample;
-  assign sense_start  = write_fire
+  assign sense_start  = write_fire & !sense_reject_q
                       & (write_select.sense_control | (write_select.sense_sample & axi_wstrb[0] & axi_wdata[0]));
 
   // Read data

@@ -13,6 +13,7 @@ module pcl_sensor_if (
   input  logic       control_enable,
   input  logic [5:0] control_trim,
   output logic       busy,
+  output logic       offline,
   output logic [9:0] temperature,
   output logic       droop_flag,
 
@@ -82,7 +83,8 @@ module pcl_sensor_if (
   logic       payload_enable;
   logic [5:0] payload_trim;
 
-  assign busy   = pending | request | acknowledge_sync;
+  assign busy    = pending | request | acknowledge_sync;
+  assign offline = !sense_running_sync;
   assign launch = pending & !request & !acknowledge_sync & settle[3];
 
   always_ff @(posedge clk_axi) begin

@@ -32,13 +32,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are swapped in after the floorplan and stitched after global placement"
 
-# Bank port budgets, the project's own: 40% of the period on each side of
-# the boundary, from the spine's E1 registers to the bank's E2 registers
+# Bank port budgets, the ones that the top was built against (the bank's
+# functional constraints, taken from the routed top's flat timing)
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.336]
-output_ns = [0.0, 0.336]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.560]
 
 [[timing.port]]
 name = "*"
