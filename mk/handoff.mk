@@ -7,14 +7,14 @@ HANDOFF_THREADS ?= 2
 
 HANDOFF_BANK   := $(addprefix $(HANDOFF)/pcl_bank/,pcl_bank.gds pcl_bank.lef pcl_bank_ss.lib pcl_bank_tt.lib \
                     pcl_bank_ff.lib pcl_bank.v pcl_bank.spef pcl_bank_func.sdc pcl_bank_scan.sdc)
-HANDOFF_TOP    := $(addprefix $(HANDOFF)/ember_pcl/,ember_pcl.gds ember_pcl.v ember_pcl.spef ember_pcl_func.sdc \
-                    ember_pcl_scan.sdc)
+HANDOFF_TOP    := $(addprefix $(HANDOFF)/ember_pcl/,ember_pcl.gds ember_pcl.lef ember_pcl.v ember_pcl.spef \
+                    ember_pcl_func.sdc ember_pcl_scan.sdc)
 HANDOFF_SENSOR := $(addprefix $(HANDOFF)/pcl_sensor/,pcl_sensor.lef pcl_sensor_ss.lib pcl_sensor_tt.lib \
                     pcl_sensor_ff.lib pcl_sensor_pkg.sv pcl_sensor.sv)
 HANDOFF_VIEWS  := $(HANDOFF_BANK) $(HANDOFF_TOP) $(HANDOFF_SENSOR)
 
 HANDOFF_INPUTS := $(addprefix $(BANK_RESULTS)/6_final.,gds v spef) \
-                  $(addprefix $(TOP_RESULTS)/6_final.,gds v spef) \
+                  $(addprefix $(TOP_RESULTS)/6_final.,gds odb v spef) \
                   $(TOP_BANK_VIEWS)/pcl_bank.lef $(BANK_VIEWS_DIR)/pcl_bank.lef \
                   $(foreach corner,ss tt ff,$(BANK_VIEWS_DIR)/pcl_bank_$(corner).lib)
 
@@ -23,8 +23,9 @@ HANDOFF_INPUTS := $(addprefix $(BANK_RESULTS)/6_final.,gds v spef) \
 # Views and read-back
 # The views are taken from the final databases of both levels and from the
 # routed bank's own views, as they stand, so build those first with make
-# bank-views top-final. The target runs no flow stage, to avoid touching a
-# stage's stamps while the flow runs elsewhere.
+# bank-views top-final. The top's abstract is written from its final
+# database. The target runs no flow stage, to avoid touching a stage's
+# stamps while the flow runs elsewhere.
 handoff: handoff-inputs $(HANDOFF_VIEWS)
 	@echo "handoff: one SPEF per level, because ASAP7 has one RC rule set, so one extraction serves SS, TT and FF"
 	@$(MAKE) --no-print-directory handoff-readback READBACK_DIR=$(HANDOFF)
@@ -76,9 +77,27 @@ $(HANDOFF)/pcl_bank/pcl_bank.lef: $(BANK_VIEWS_DIR)/pcl_bank.lef $(TOP_BANK_VIEW
 $(HANDOFF)/pcl_bank/%.lib: $(BANK_VIEWS_DIR)/%.lib
 	$(handoff_copy)
 
-# The top has no timing model of its own in the hand-off. The model writer
-# gives the AXI ports no arcs, because their clock is generated inside the
-# top, so the top is timed from its netlist, SPEF and constraints.
+# Top abstract
+# It is written from the final database in a session of its own, which
+# writes nothing back. Its supply pins are the top's M9 straps, where the
+# chip's bumps land, and the session fails unless the abstract has a pin for
+# every port of the database.
+TOP_ABSTRACT_LAYER := M9
+TOP_ABSTRACT_LOG   := $(HANDOFF_WORK)/ember_pcl_abstract.log
+$(HANDOFF)/ember_pcl/ember_pcl.lef: $(TOP_RESULTS)/6_final.odb flow/scripts/top_abstract.tcl
+	@mkdir -p $(@D) $(HANDOFF_WORK)
+	@echo "handoff: $@ from $<"
+	@set -o pipefail; \
+	ABSTRACT_DB=$< ABSTRACT_LEF=$@ ABSTRACT_LAYER=$(TOP_ABSTRACT_LAYER) \
+	  openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) flow/scripts/top_abstract.tcl 2>&1 \
+	  | tee $(TOP_ABSTRACT_LOG) | { grep --line-buffered -E '^(top_abstract: |Error)' || true; } \
+	  || { rm -f $@; echo "handoff: FAIL $@ not written, see $(TOP_ABSTRACT_LOG)"; exit 1; }
+
+# The top has an abstract but no timing model in the hand-off. The model
+# writer gives the AXI ports no arcs, because their clock is generated
+# inside the top, and writes the clk_axi_out arcs from that pin to itself,
+# which the reader discards (STA-1212). So the top is timed from its
+# netlist, SPEF and constraints.
 
 # Sensor views
 $(HANDOFF)/pcl_sensor/%: views/%
@@ -99,6 +118,7 @@ $(HANDOFF)/pcl_sensor/pcl_sensor.sv: tb/models/pcl_sensor.sv
 # stops without naming the view that failed is a fail, and so is a view that
 # gives no line.
 READBACK_DIR ?= $(HANDOFF)
+TOP_BUMPS     := signoff/ember_pcl_bumps.toml
 READBACK_LOG  = $(READBACK_DIR)/readback
 READBACK      = HANDOFF_DIR=$(READBACK_DIR) \
   openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS) scripts/handoff_readback.tcl
@@ -122,8 +142,8 @@ handoff-readback:
 	@rm -rf $(READBACK_LOG)
 	@mkdir -p $(READBACK_LOG)
 	@echo "handoff: reading back the views in $(READBACK_DIR)"
-	$(call readback_session,abstracts,READBACK_STEP=abstracts READBACK_DESIGNS="pcl_bank pcl_sensor" \
-	  $(READBACK))
+	$(call readback_session,abstracts,READBACK_STEP=abstracts READBACK_ABSTRACTS="pcl_bank pcl_sensor ember_pcl" \
+	  READBACK_MODELS="pcl_bank pcl_sensor" READBACK_BUMPS="ember_pcl $(TOP_BUMPS)" $(READBACK))
 	$(call readback_session,pcl_bank_func,READBACK_STEP=level READBACK_DESIGN=pcl_bank READBACK_BLOCKS= \
 	  READBACK_MACROS="fakeram7_64x256 20 fakeram7_256x32 1" READBACK_VIEWS="netlist spef sdc" \
 	  READBACK_SDC=$(READBACK_DIR)/pcl_bank/pcl_bank_func.sdc $(READBACK))
@@ -165,13 +185,15 @@ handoff-readback:
 
 # Read-back of damaged views
 # A copy of the hand-off gets one fault in each kind of view: the sensor's
-# abstract without its obstructions, a bank timing model cut short, a bank netlist instance of a
-# cell that no library has, one net's parasitics dropped from the top's SPEF,
+# abstract without its obstructions, the top's abstract without its supply
+# pins, a bank timing model cut short, a bank netlist instance of a cell
+# that no library has, one net's parasitics dropped from the top's SPEF,
 # a port that the top does not have in its scan constraints, the bank's GDS
 # cut short, the banks removed from the top's GDS, and the sensor model
 # without its endmodule. Each must fail its own line, views left whole must
 # still pass, and the read-back must fail as a whole.
-HANDOFF_BAD_FAILS := 'FAIL pcl_sensor\.lef: .* 0 obstructions' 'FAIL pcl_bank_tt\.lib: .*STA-' \
+HANDOFF_BAD_FAILS := 'FAIL pcl_sensor\.lef: .* 0 obstructions' 'FAIL ember_pcl\.lef: no POWER pin' \
+                     'FAIL pcl_bank_tt\.lib: .*STA-' \
                      'FAIL pcl_bank\.v: not linked' 'FAIL ember_pcl\.spef: ' \
                      'FAIL ember_pcl_scan\.sdc: .*key_parity' 'FAIL pcl_bank\.gds: does not load' \
                      'FAIL ember_pcl\.gds: .*no pcl_bank cell' 'FAIL pcl_sensor\.sv: Verilator' \
@@ -189,6 +211,9 @@ handoff-bad:
 	@echo "handoff-bad: removing the obstructions from pcl_sensor.lef and cutting pcl_bank_tt.lib short"
 	@sed '/^  OBS/,/^  END/d' $(HANDOFF)/pcl_sensor/pcl_sensor.lef > $(HANDOFF_BAD)/pcl_sensor/pcl_sensor.lef
 	@head -c 100000 $(HANDOFF)/pcl_bank/pcl_bank_tt.lib > $(HANDOFF_BAD)/pcl_bank/pcl_bank_tt.lib
+	@echo "handoff-bad: removing the supply pins from ember_pcl.lef"
+	@sed -E '/^  PIN (VDD|VSS)(_SNS)?$$/,/^  END (VDD|VSS)(_SNS)?$$/d' $(HANDOFF)/ember_pcl/ember_pcl.lef \
+	  > $(HANDOFF_BAD)/ember_pcl/ember_pcl.lef
 	@echo "handoff-bad: giving one instance of pcl_bank.v an unknown cell"
 	@sed -E '0,/^ ([A-Za-z0-9]+)_ASAP7_75t_[LR] /s//\1_ASAP7_75t_Q /' $(HANDOFF)/pcl_bank/pcl_bank.v \
 	  > $(HANDOFF_BAD)/pcl_bank/pcl_bank.v

@@ -40,8 +40,9 @@ proc first {messages} {
 
 # Check one abstract
 # It must hold exactly its own block, with signal pins, a supply pin of each
-# kind and obstructions.
-proc check_lef {design path} {
+# kind and obstructions. With a bump map, every bump must also land on a pin
+# shape of its own net, on the bump's layer.
+proc check_lef {design path {bumps ""}} {
   set view [file tail $path]
   set before [[ord::get_db] getLibs]
   set messages [problems {read_lef $path}]
@@ -107,10 +108,65 @@ proc check_lef {design path} {
     report FAIL $view "$signals signal pins and $obstructions obstructions"
     return
   }
-  set width [expr {[$master getWidth] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-  set height [expr {[$master getHeight] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-  report PASS $view [format "%s %.2f x %.2f um, %d signal pins, %s, %s, %d obstructions" $design $width $height \
+  set units [[ord::get_db_tech] getDbUnitsPerMicron]
+  set width [expr {[$master getWidth] / double($units)}]
+  set height [expr {[$master getHeight] / double($units)}]
+  set text [format "%s %.2f x %.2f um, %d signal pins, %s, %s, %d obstructions" $design $width $height \
     $signals [join [dict get $supplies POWER] ", "] [join [dict get $supplies GROUND] ", "] $obstructions]
+
+  # Land the bumps on the supply pins
+  if {$bumps ne ""} {
+    set file [open $bumps]
+    set lines [split [read $file] \n]
+    close $file
+    set points 0
+    set nets {}
+    set missed {}
+    set entry {\["(\w+)", (-?[0-9.]+), (-?[0-9.]+)\]}
+    foreach line $lines {
+      set line [string trim $line]
+      if {$line eq "" || [string index $line 0] eq "#" || [regexp {^\[\w+\]$} $line]} {
+        continue
+      }
+      if {![regexp {^sources\.(\w+) = \[(.*)\]$} $line -> net list]
+          || [string trim [regsub -all "$entry,? *" $list ""]] ne ""} {
+        report FAIL $view "unparsed line in [file tail $bumps]: [string range $line 0 60]"
+        return
+      }
+      lappend nets $net
+      set mterm [$master findMTerm $net]
+      foreach {- layer x y} [regexp -all -inline $entry $list] {
+        incr points
+        set x [expr {round($x * $units)}]
+        set y [expr {round($y * $units)}]
+        set landed 0
+        if {$mterm ne "NULL"} {
+          foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+              set box_layer [$box getTechLayer]
+              if {$box_layer ne "NULL" && [$box_layer getName] eq $layer
+                  && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                set landed 1
+              }
+            }
+          }
+        }
+        if {!$landed} {
+          lappend missed "$net at [expr {$x / double($units)}] [expr {$y / double($units)}] on $layer"
+        }
+      }
+    }
+    if {$points == 0} {
+      report FAIL $view "no bump found in [file tail $bumps]"
+      return
+    }
+    if {[llength $missed] > 0} {
+      report FAIL $view "[llength $missed] of $points bumps of [file tail $bumps] off their pins, such as [lindex $missed 0]"
+      return
+    }
+    append text ", $points bumps of [join $nets {, }] on their pins"
+  }
+  report PASS $view $text
 }
 
 # Check one timing model
@@ -161,16 +217,21 @@ proc check_liberty {design corner path} {
 
 # Abstracts and timing models
 # Every abstract is read over the kit's technology LEF, and every timing
-# model on its own.
+# model on its own. The top has an abstract but no timing model.
 if {$step eq "abstracts"} {
   read_lef $platform/lef/asap7_tech_1x_201209.lef
-  foreach design $::env(READBACK_DESIGNS) {
+  set bump_maps $::env(READBACK_BUMPS)
+  foreach design $::env(READBACK_ABSTRACTS) {
     set path $handoff/$design/$design.lef
-    if {[catch {check_lef $design $path} error]} {
+    set bumps ""
+    if {[dict exists $bump_maps $design]} {
+      set bumps [dict get $bump_maps $design]
+    }
+    if {[catch {check_lef $design $path $bumps} error]} {
       report FAIL [file tail $path] "check stopped: $error"
     }
   }
-  foreach design $::env(READBACK_DESIGNS) {
+  foreach design $::env(READBACK_MODELS) {
     foreach corner {ss tt ff} {
       set path $handoff/$design/${design}_$corner.lib
       if {[catch {check_liberty $design $corner $path} error]} {
