@@ -74,7 +74,7 @@ top-early: $(TOP_STAMPS)/synth.done
 # own that builds stages the other only hashes: the bank's routing with the
 # top's synthesis, placement and clock tree (which take the bank's tree
 # stage), then the bank's sign-off run with the rest of the top.
-OWN_CHECKS := scan-shift-bank scan-shift-top scan-shift-bad xcheck-rtl xcheck-bad write-hold-bad top-scan-hold-bad \
+OWN_CHECKS := scan-shift-bank scan-shift-top scan-shift-bad xcheck-rtl xcheck-bad rules-192 write-hold-bad top-scan-hold-bad \
               flat-timing flat-timing-bad targets-check targets-check-bad
 
 .PHONY: signoff signoff-bank signoff-top own-checks
@@ -114,7 +114,7 @@ signoff:
 # side. Each runs in a make of its own without -j, because a stage of the
 # flow hands several steps to one make of the flow scripts, which must run
 # them in order.
-ci-function: model-test xcheck-rtl xcheck-bad write-hold-bad function-bank function-top
+ci-function: model-test xcheck-rtl xcheck-bad rules-192 write-hold-bad function-bank function-top
 
 ci-flow: bank-place bank-check bank-check-bad bank-early ci-top
 

@@ -298,7 +298,8 @@ Bits outside the listed fields read as 0. A write to ``ROW_COMMIT`` or
 ``SENSE_SAMPLE`` acts only when ``axi_wstrb[0]`` and ``axi_wdata[0]`` are
 both 1. Any other write to them returns ``OKAY`` and does nothing. Every
 write to ``SENSE_CTRL`` starts a transfer to the sensor, whatever its
-strobes. Both act only while the sensor domain is out of reset (see sensor).
+strobes. While the sensor domain is in reset, every write to
+``SENSE_CTRL`` or ``SENSE_SAMPLE`` returns ``SLVERR`` instead (see sensor).
 
 Registers in the core domain are written from AXI over a synchronous
 crossing and read back the same way. A key accepted from the fourth core
@@ -438,7 +439,8 @@ Each accepted write is carried out exactly once, with these exceptions:
 * An AXI reset cancels a transfer that is waiting or in progress. The
   cancelled write may still reach the sensor, but only once. After the AXI
   domain is released, the next transfer starts only after four ``clk_sense``
-  edges and once the sensor side's acknowledge is low, so a cancelled request
+  edges at which the sensor interface is out of reset, and once the sensor
+  side's acknowledge is low, so a cancelled request
   can never acknowledge the next write. ``SENSE_BUSY`` can read 1 with no
   transfer waiting, also after it has read 0, until four ``clk_sense``
   periods after the AXI domain's reset is asserted.

@@ -97,6 +97,22 @@ xcheck-bad:
 	  $(XCHECK_MODELS) $(XCHECK_RTL),^XCHECK FAIL: [0-9]+ outputs unknown after reset)
 	@echo "xcheck-bad: PASS, the run without a core reset was caught"
 
+# Top at 192 rules
+# The sign-off command's bench runs the top at its default of 256 rules, so
+# a bench of its own builds the top at 192 and checks that rules 192 to 255
+# of every bank never match.
+RULES_192 := $(SIM_BUILD)/rules_192
+
+.PHONY: rules-192
+rules-192:
+	@mkdir -p $(RULES_192)
+	@echo "rules-192: compiling the top at 192 rules with Icarus"
+	@iverilog -g2012 -s rules_192_tb -o $(RULES_192)/run.vvp $(XCHECK_MODELS) $(XCHECK_RTL) tb/rules_192_tb.sv \
+	  > $(RULES_192)/build.log 2>&1 || { cat $(RULES_192)/build.log; echo "rules-192: FAIL the bench did not compile"; exit 1; }
+	@vvp -n $(RULES_192)/run.vvp 2>&1 | tee $(RULES_192)/run.log; \
+	if [ $${PIPESTATUS[0]} -ne 0 ] || ! grep -q '^BENCH PASS' $(RULES_192)/run.log; then echo "rules-192: FAIL"; exit 1; fi
+	@echo "rules-192: PASS"
+
 # Write data hold at the SRAMs
 # The bank's constraints take no hold check at the SRAMs' data pins, because
 # the write data never changes at the edge of a write; the SRAM models check

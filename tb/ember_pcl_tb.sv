@@ -184,6 +184,19 @@ module ember_pcl_tb;
   bit temperature_running = 1'b0;
   logic [9:0] temperature_value = '0;
   int unsigned temperature_unknown_until = 0;
+  bit sample_met_reset = 1'b0;
+
+  // Sensor reset window on clk_axi_out edge numbers: a sensor write accepted
+  // at an edge from offline_from to offline_until is rejected
+  localparam int unsigned NO_EDGE = 32'hFFFF_FFFF;
+  int unsigned offline_from = NO_EDGE;
+  int unsigned offline_until = NO_EDGE;
+  bit sense_fall_waiting = 1'b0;
+  int sense_release_edges = -1;
+
+  function automatic bit sensor_offline(int unsigned edge_number);
+    return edge_number >= offline_from && edge_number <= offline_until;
+  endfunction
 
   function automatic void model_clear();
     for (int bank = 0; bank < MODEL_BANKS; bank++) begin
@@ -530,14 +543,15 @@ module ember_pcl_tb;
     return op;
   endfunction
 
-  // Write commands are held while a row write or a sensor transfer is pending
+  // Write commands are held while a row write or a sensor transfer is
+  // pending, but a sensor write in the sensor reset window is not held
   function automatic bit write_held(logic [11:0] address);
     int number;
     register_e kind = decode(address, number);
     if (kind inside {REG_ROW_DATA, REG_ROW_TARGET, REG_ROW_COMMIT})
       return commit_pending || (commit_recent && cycle <= commit_cycle + COMMIT_CYCLES);
     if (kind inside {REG_SENSE_CTRL, REG_SENSE_SAMPLE})
-      return sense_active || !sense_rst_n || cycle < sense_unknown_until;
+      return !sensor_offline(axi_edge_count) && (sense_active || cycle < sense_unknown_until);
     return 1'b0;
   endfunction
 
@@ -606,6 +620,7 @@ module ember_pcl_tb;
     sense_active = 1'b1;
     sense_sampling = sample;
     sense_write_cycle = cycle;
+    if (sample && !sense_rst_n) sample_met_reset = 1'b1;
   endfunction
 
   function automatic void commit_request(AxiOp op);
@@ -656,10 +671,17 @@ module ember_pcl_tb;
       REG_ROW_TARGET: stage_target = merge_bytes(stage_target, op.data, op.strobe) & TARGET_FIELDS;
       REG_ROW_COMMIT: if (op.strobe[0] && op.data[0]) commit_request(op);
       REG_SENSE_CTRL: begin
-        sense_ctrl = merge_bytes(sense_ctrl, op.data, op.strobe) & SENSE_CTRL_FIELDS;
-        sensor_request(1'b0);
+        if (sensor_offline(axi_edge_count)) begin
+          op.expect_response = SLVERR;
+        end else begin
+          sense_ctrl = merge_bytes(sense_ctrl, op.data, op.strobe) & SENSE_CTRL_FIELDS;
+          sensor_request(1'b0);
+        end
       end
-      REG_SENSE_SAMPLE: if (op.strobe[0] && op.data[0]) sensor_request(1'b1);
+      REG_SENSE_SAMPLE: begin
+        if (sensor_offline(axi_edge_count)) op.expect_response = SLVERR;
+        else if (op.strobe[0] && op.data[0]) sensor_request(1'b1);
+      end
       default: ;
     endcase
   endfunction
@@ -864,7 +886,22 @@ module ember_pcl_tb;
   int unsigned droop_deadline = 0;
   int unsigned droop_stable_cycles = 0;
 
-  always @(posedge clk_sense) sense_edge_count++;
+  // Count clk_sense edges and place the sensor reset window on clk_axi_out
+  // edges. The two clocks never rise at the same time in this bench.
+  always @(posedge clk_sense) begin
+    sense_edge_count++;
+    if (sense_fall_waiting) begin
+      sense_fall_waiting = 1'b0;
+      offline_from = axi_edge_count + 4;
+    end
+    if (sense_release_edges >= 0) begin
+      sense_release_edges++;
+      if (sense_release_edges == 3) begin
+        sense_release_edges = -1;
+        offline_until = axi_edge_count + 3;
+      end
+    end
+  end
 
   // Step the temperature between sensor edges so that a reading tells when it was taken
   always @(negedge clk_sense) begin
@@ -1198,9 +1235,15 @@ module ember_pcl_tb;
       temperature_value = '0;
       temperature_known = 1'b0;
       temperature_unknown_until = cycle + 40;
+      if (sense_active && sense_sampling) sample_met_reset = 1'b1;
+      sense_fall_waiting = 1'b1;
+      sense_release_edges = -1;
+      offline_from = NO_EDGE;
+      offline_until = NO_EDGE;
     end else begin
       droop_change(pcl_sensor_pkg::droop, 5);
       temperature_known = 1'b1;
+      sense_release_edges = 0;
     end
   endfunction
 
@@ -1257,11 +1300,15 @@ module ember_pcl_tb;
     end
     if (busy) error("SENSE_BUSY did not clear");
     sense_active = 1'b0;
-    if (sense_sampling && sense_ctrl[0]) begin
+    if (sense_sampling && sample_met_reset) begin
+      temperature_known = 1'b1;
+      temperature_value = '0;
+    end else if (sense_sampling && sense_ctrl[0]) begin
       temperature_known = !temperature_running;
       temperature_value = pcl_sensor_pkg::temperature;
     end
     sense_sampling = 1'b0;
+    sample_met_reset = 1'b0;
   endtask
 
   // Write a sensor register and wait for its transfer to finish
@@ -1285,6 +1332,65 @@ module ember_pcl_tb;
     AxiOp status = axi_read(ADDR_STATUS, 0, "SENSE_BUSY in sensor reset");
     wait_op(status);
     if (!status.read_data[2]) error("SENSE_BUSY clear while a transfer waits for the sensor reset");
+  endtask
+
+  // Wait until a sensor write offered now is accepted inside the sensor reset window
+  task automatic wait_sensor_offline();
+    while (!sensor_offline(axi_edge_count + 3)) step();
+  endtask
+
+  // Wait until a sensor write offered now is accepted after the sensor reset window
+  task automatic wait_sensor_online();
+    while (!sense_rst_n || sense_release_edges >= 0 || (offline_until != NO_EDGE && axi_edge_count + 3 <= offline_until))
+      step();
+  endtask
+
+  // A pool key that no enabled rule matches
+  task automatic find_miss_key(output logic [103:0] key);
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      key = pool_key();
+      if (!classify(latest_config(), key).hit) return;
+    end
+    error("bench: every pool key hits an enabled rule");
+  endtask
+
+  // With BREADY held high the slave takes one write every three clk_axi_out
+  // cycles: readies after the edge that sees both valids, acceptance at the
+  // next edge, and the response taken at the one after. Three writes queued
+  // together therefore complete at the 9th edge after the first is offered.
+  localparam int THREE_WRITES_EDGES = 9;
+
+  // Write SENSE_CTRL, SENSE_SAMPLE and DEFAULT_ACTION inside the sensor reset
+  // window. Neither sensor write is held or has any effect, so the
+  // DEFAULT_ACTION write behind them must complete within the bound.
+  task automatic writes_in_sensor_reset(logic [31:0] control_kept, logic [19:0] action, logic [103:0] miss_key,
+                                        string when);
+    AxiOp control;
+    AxiOp sample;
+    AxiOp fallback;
+    int unsigned offered;
+
+    wait_axi_idle();
+    wait_sensor_offline();
+    offered = axi_edge_count + 1;
+    control = axi_write(ADDR_SENSE_CTRL, 32'd1, 4'hF, 0, 0, {"SENSE_CTRL ", when});
+    sample = axi_write(ADDR_SENSE_SAMPLE, 32'd1, 4'hF, 0, 0, {"SENSE_SAMPLE ", when});
+    fallback = axi_write(ADDR_DEFAULT, {12'd0, action}, 4'hF, 0, 0, {"DEFAULT_ACTION ", when});
+    while (!fallback.done && axi_edge_count < offered + THREE_WRITES_EDGES) step();
+    if (!fallback.done)
+      error($sformatf("DEFAULT_ACTION write %s not complete %0d clk_axi_out cycles after the first sensor write was offered",
+                      when, THREE_WRITES_EDGES));
+    else
+      note($sformatf("DEFAULT_ACTION write %s complete %0d clk_axi_out cycles after the first sensor write was offered",
+                     when, axi_edge_count - offered));
+    if (sense_rst_n) error("bench: the sensor reset ended before the writes completed");
+
+    // Check that the sensor writes changed nothing and DEFAULT_ACTION took effect
+    read_expect(ADDR_SENSE_CTRL, control_kept, {"SENSE_CTRL kept ", when});
+    read_expect(ADDR_STATUS, 32'd0, {"STATUS ", when});
+    read_expect(ADDR_DEFAULT, {12'd0, action}, {"DEFAULT_ACTION ", when});
+    repeat (4) key_list.push_back(miss_key);
+    drain_key_list();
   endtask
 
   // A pool key that some enabled rule matches, with its bank and rule index
@@ -1667,7 +1773,40 @@ module ember_pcl_tb;
     run(30);
   endtask
 
+  // Sensor transfers after a sensor reset, counted in clk_sense periods from
+  // the accepting edge. A control transfer takes about six periods, and the
+  // first one after an AXI reset waits for four more clk_sense edges, which
+  // the sensor interface counts only once it is out of reset. A sample adds
+  // its one-period pulse and the sensor model's five-period conversion. Each
+  // bound allows two more periods for the STATUS polling.
+  localparam int CONTROL_PERIODS = 12;
+  localparam int SAMPLE_PERIODS = 14;
+
+  // Write a sensor register, and fail unless SENSE_BUSY clears within the
+  // bound. A nonzero edge is the clk_axi_out edge that must accept the write.
+  task automatic timed_sensor_transfer(logic [11:0] address, logic [31:0] data, int periods, string label,
+                                       int unsigned edge_number = 0);
+    AxiOp write = axi_write(address, data, 4'hF, 0, 0, label);
+    int unsigned stamp;
+    wait_accepted(write);
+    stamp = sense_edge_count;
+    if (edge_number != 0 && axi_edge_count != edge_number)
+      error($sformatf("%s accepted at clk_axi_out edge %0d, not %0d", label, axi_edge_count, edge_number));
+    wait_op(write);
+    poll_sensor_idle();
+    if (sense_edge_count - stamp > periods)
+      error($sformatf("%s: SENSE_BUSY cleared %0d clk_sense periods after the write, over %0d", label,
+                      sense_edge_count - stamp, periods));
+    else
+      note($sformatf("%s: SENSE_BUSY cleared within %0d clk_sense periods", label, sense_edge_count - stamp));
+  endtask
+
   task automatic test_sense_reset();
+    AxiOp write;
+    logic [103:0] miss_key;
+    int unsigned samples;
+    int unsigned rejected_loads;
+
     watchdog_cycles = 30000;
     start_with_image("tests/cases/basic.hex");
 
@@ -1699,25 +1838,66 @@ module ember_pcl_tb;
     read_expect(ADDR_SENSE_DATA, 32'h0001_0000, "SENSE_DATA after a sample with the sensor disabled");
     sensor_transfer(ADDR_SENSE_CTRL, 32'h0000_3301, 4'hF, "sensor enable");
 
-    // Sensor reset in the middle of a sample
+    // Sensor writes in a sensor reset with the sensor idle and keys flowing.
+    // The settings of the rejected SENSE_CTRL writes must never reach the sensor.
+    find_miss_key(miss_key);
+    samples = pcl_sensor_pkg::sample_count;
+    rejected_loads = sensor_loads(32'd1);
+    note("sensor reset held with the sensor idle");
+    sense_reset(1'b1);
+    run(20);
+    writes_in_sensor_reset(32'h0000_3301, 20'h0D1F0, miss_key, "in the sensor reset");
+
+    // The same after an AXI reset inside the sensor reset
+    note("AXI reset inside the sensor reset");
+    pulse_axi_reset(6);
+    read_expect(ADDR_SENSE_CTRL, 32'd0, "SENSE_CTRL after the AXI reset");
+    writes_in_sensor_reset(32'd0, 20'h0D1F1, miss_key, "after the AXI reset");
+
+    // A sensor write at the release is still rejected. The first write
+    // accepted after the window, at the 4th clk_axi_out edge after the sensor
+    // interface leaves reset, is carried out.
+    note("sensor reset released");
+    sense_reset(1'b0);
+    write = axi_write(ADDR_SENSE_SAMPLE, 32'd1, 4'hF, 0, 0, "SENSE_SAMPLE at the release");
+    wait_op(write);
+    while (offline_until == NO_EDGE || axi_edge_count + 2 < offline_until) step();
+    timed_sensor_transfer(ADDR_SENSE_CTRL, 32'h0000_1101, CONTROL_PERIODS, "first SENSE_CTRL after the sensor reset",
+                          offline_until + 1);
+    read_expect(ADDR_SENSE_DATA, 32'h0001_0000, "SENSE_DATA after the sensor reset, before a sample");
+    pcl_sensor_pkg::temperature = 10'h0BB;
+    timed_sensor_transfer(ADDR_SENSE_SAMPLE, 32'd1, SAMPLE_PERIODS, "first SENSE_SAMPLE after the sensor reset");
+    read_expect(ADDR_SENSE_DATA, 32'h0001_00BB, "SENSE_DATA after the sensor reset");
+    read_expect(ADDR_SENSE_CTRL, 32'h0000_1101, "SENSE_CTRL after the sensor reset");
+    check_samples(samples, 1, "sensor writes in the sensor reset");
+    if (sensor_loads(32'd1) != rejected_loads) error("the settings of a rejected SENSE_CTRL write reached the sensor");
+
+    // Sensor reset in the middle of a sample. A sensor write made while the
+    // sample waits for the release is rejected although SENSE_BUSY is set.
     pcl_sensor_pkg::temperature = 10'h0AA;
     void'(axi_write(ADDR_SENSE_SAMPLE, 32'd1, 4'hF, 0, 0, "sample cut by reset"));
     wait_axi_idle();
     run(6);
-    note("sensor reset");
+    note("sensor reset during a sample");
     sense_reset(1'b1);
     run(50);
     read_expect(ADDR_SENSE_DATA, 32'd0, "SENSE_DATA in sensor reset");
-
-    // A transfer offered in reset waits for the release
-    void'(axi_write(ADDR_SENSE_CTRL, 32'h0000_2201, 4'hF, 0, 0, "sensor write in reset"));
-    run(40);
     expect_sense_busy();
+    void'(axi_write(ADDR_SENSE_CTRL, 32'h0000_2201, 4'hF, 0, 0, "sensor write in reset"));
+    wait_axi_idle();
+    expect_sense_busy();
+    read_expect(ADDR_SENSE_CTRL, 32'h0000_1101, "SENSE_CTRL kept over a rejected write");
+
+    // The cut sample is taken again with the sensor disabled and stores 0
     sense_reset(1'b0);
+    poll_sensor_idle();
+    read_expect(ADDR_SENSE_DATA, 32'h0001_0000, "SENSE_DATA after a sample that met a sensor reset");
+    wait_sensor_online();
+    sensor_transfer(ADDR_SENSE_CTRL, 32'h0000_2201, 4'hF, "sensor enable after the sensor reset");
     sensor_transfer(ADDR_SENSE_SAMPLE, 32'd1, 4'hF, "first sample after sensor reset");
     run(30);
     read_expect(ADDR_SENSE_DATA, 32'h0001_00AA, "SENSE_DATA after the sensor reset");
-    read_expect(ADDR_SENSE_CTRL, 32'h0000_2201, "SENSE_CTRL kept over the sensor reset");
+    read_expect(ADDR_SENSE_CTRL, 32'h0000_2201, "SENSE_CTRL after the sensor reset");
   endtask
 
   task automatic test_reset_all();
@@ -2109,6 +2289,7 @@ module ember_pcl_tb;
     watchdog_cycles = 30000;
     start_up();
     key_percent = 100;
+    wait_sensor_online();
 
     // Enable and trim
     void'(axi_write(ADDR_SENSE_CTRL, 32'hFFFF_EA01, 4'hF, 0, 0, "sensor enable"));
