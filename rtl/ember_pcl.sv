@@ -399,9 +399,7 @@ module ember_pcl #(
     .bank_write_data   (station_write_data[3])
   );
 
-  pcl_bank #(
-    .RULES (RULES)
-  ) u_bank_sw (
+  pcl_bank u_bank_sw (
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
@@ -420,9 +418,7 @@ module ember_pcl #(
     .out_action   (bank_action[0])
   );
 
-  pcl_bank #(
-    .RULES (RULES)
-  ) u_bank_nw (
+  pcl_bank u_bank_nw (
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
@@ -441,9 +437,7 @@ module ember_pcl #(
     .out_action   (bank_action[1])
   );
 
-  pcl_bank #(
-    .RULES (RULES)
-  ) u_bank_se (
+  pcl_bank u_bank_se (
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
@@ -462,9 +456,7 @@ module ember_pcl #(
     .out_action   (bank_action[2])
   );
 
-  pcl_bank #(
-    .RULES (RULES)
-  ) u_bank_ne (
+  pcl_bank u_bank_ne (
     .clk_core     (clk_core),
     .rst_n        (core_reset_n),
     .scan_en      (scan_en),
@@ -486,13 +478,23 @@ module ember_pcl #(
   // Spine scan chains are stitched after placement
   assign scan_out[19:16] = 4'd0;
 
+  // Drop bank hits at or above RULES
+  // Every bank is built with 256 rules, whatever RULES is, and its winner is
+  // its lowest matching rule. A winner at or above RULES therefore means
+  // that none of the bank's RULES rules matched, so it counts as a miss.
+  logic [3:0] bank_match;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_rule_limit
+    assign bank_match[bank] = bank_hit[bank] & ({1'b0, bank_index[bank]} < 9'(RULES));
+  end
+
   // Best of four and result port
   pcl_select4 u_select (
     .clk            (clk_core),
     .rst_n          (core_reset_n),
     .rst_async_n    (result_reset_async_n),
     .bank_valid     (bank_valid),
-    .bank_hit       (bank_hit),
+    .bank_hit       (bank_match),
     .bank_index     (bank_index),
     .bank_priority  (bank_priority),
     .bank_action    (bank_action),

@@ -45,10 +45,6 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/pcl_bank_ff.lib view
 # Liberty files above, so the bank's own sources are not read.
 export SYNTH_HDL_FRONTEND     = slang
 export SYNTH_BLACKBOXES       = pcl_bank pcl_sensor
-# The top passes RULES to each bank, but a black box read from its Liberty
-# view has no parameters, so the override is a warning here. The hardened
-# bank is built at its default of 256 rules, which is the top's default.
-export SYNTH_SLANG_ARGS       = -Wno-error=undefined-param-override
 export ABC_CLOCK_PERIOD_IN_PS = 840
 
 # The four bank stations keep their own hierarchy, because they are copies
