@@ -325,7 +325,11 @@ Sizes
 
 ``RULES`` (rules per bank, 192 to 256) is the one sizing parameter, and the
 SRAMs stay 64x256 at every value. It is set to 256, the largest legal value,
-because that comes nearest the planned 22,000 cells per bank.
+because that comes nearest the planned 22,000 cells per bank. The top's
+``RULES`` does not size the hardened bank, which is built at 256. The top
+limits the action rows that a commit can write and counts a bank's winner
+at or above ``RULES`` as a miss, so a top built with fewer rules behaves as
+if its banks held only ``RULES`` rules.
 
 .. list-table:: Cells per level
    :header-rows: 1
