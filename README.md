@@ -45,9 +45,13 @@ slew; at the top, routing, DRC, LVS, hold in both modes, clock pin slew,
 port register skew and the slew limit; flat, the insertion delay and the
 sensor pins.
 
-The RTL was frozen at commit c3dd035. The two changes since, the bank
-stations and the rule enables' registered reset, have their reasons from
-flat-7 and bank-signoff-16 in their commit messages.
+The RTL was frozen at commit c3dd035. The four changes since have their
+reasons from failing cases in their commit messages: the bank stations
+(flat-7), the rule enables' registered reset (bank-signoff-16), a bank's
+winner at or above `RULES` counted as a miss in the top (a top of 192 rules
+matched rules 192 to 255) and sensor writes rejected with `SLVERR` during a
+sensor reset (a held sensor write stopped every AXI write until the
+release).
 
 ## Targets and results
 
@@ -129,7 +133,8 @@ a colon there.
 ## Building and testing
 
 The test command is `make ci`. It runs the reference model's tests, the
-four-state reset simulation and its planted fault, the SRAM models' write
+four-state reset simulation and its planted fault, the top built at 192
+rules per bank, the SRAM models' write
 data check on its bad input, the sign-off command's function checks
 (design, testbench, mutants and coverage) at both levels, the bank
 flow through detailed placement with the floorplan and scan target check
@@ -154,13 +159,14 @@ either level takes about 20 GB, so run no more than two at once on a
 | `make signoff-bank`, `make signoff-top` | The sign-off command, whole, on one level |
 | `make scan-shift-bank`, `scan-shift-top`, `scan-shift-bad` | Scan shift simulation through every chain of the final netlists, and its broken-chain case |
 | `make xcheck-rtl`, `xcheck-gates`, `xcheck-bad` | Four-state reset simulation in Icarus, and its missing-reset case |
+| `make rules-192` | The top built at 192 rules per bank in Icarus: rules 192 to 255 of every bank never match |
 | `make flat-timing`, `flat-timing-bad` | Flat timing across both levels in `sta` (func at SS, TT and FF, shift at SS and FF), each bank's clock arrivals, and the bad inputs |
 | `make targets-check`, `targets-check-bad` | Layout targets that the sign-off command does not measure, and their bad inputs |
 | `make bank-check` | Floorplan and scan targets on the placed bank |
 | `make bank-route-eco`, `make top-route-eco`, `make bank-route-eco-bad` | Post-route ECO by threshold-voltage swaps on the routed database (RVT to LVT to SLVT on failing setup paths and on the drivers of nets over the slew limit, SLVT within 5% of the cells; LVT to RVT for hold), one corner a session on the extracted wires, kept only if fresh sessions of both corners time them better; and its check keeping the router's database against a list of slowing swaps |
 | `make top-scan-hold-bad` | The shift-mode hold stage stopping on scan inputs that have no hold check |
 | `make write-hold-bad` | The SRAM models' write data check stopping a run with back-to-back writes |
-| `make handoff`, `make handoff-bad` | Hand-off views of both levels and the sensor in `build/handoff`, each read back in the tool that uses it, and the read-back failing on a damaged copy |
+| `make handoff`, `make handoff-bad` | Hand-off views of both levels and the sensor in `build/handoff` (the top's LEF abstract written from its final database), each read back in the tool that uses it, and the read-back failing on a damaged copy |
 | `make top-image-routed` | The routed top's picture from its GDS |
 | `make sensor-views` | Regenerates the sensor's Liberty views and loads every view |
 
