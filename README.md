@@ -11,39 +11,34 @@ thermal and droop sensor interface. A result leaves 12 cycles after its key.
 
 ![Routed top: four banks around the spine, M2 to M7](doc/images/ember_pcl_routed.png)
 
-The routed top above is drawn from its GDS (release-4, whose sign-off run
-is top-signoff-17), with the four routed banks merged in.
+The routed top above is drawn from its GDS (release-5, whose sign-off run
+is top-signoff-18), with the four routed banks merged in.
 
 The design is **not signed off**, and release 1.0 is not declared.
 Closure has not ended (see `signoff/pending`).
 
-The last release run, release-4, built both levels from a clean checkout of
-commit d050d02 with an empty build folder (`make signoff`, 4 hours 28
-minutes on 8 threads beside other bank builds). Neither sign-off run
-passes. The bank meets setup and its port register skew for the first
-time, and its clock pin slew, and misses hold (6.3 ps at SS, 14.7 ps at FF),
-the slew limit on 27 pins and routing: the router left 6 markers with 2
-shorts, so LVS fails. The top routes, checks and extracts clean, meets
-hold in both modes at every corner and its clock, slew and IR limits, and
-misses setup by 22.5 ps at SS on one path from a range checker's register
-into the AXI read data register. Flat, the clock insertion delay meets
-595 ps (582.9 ps), every hold miss lies inside the banks, and the skew
-(163.2 ps) and three banks' output budgets still miss. `signoff run
---release` was not run on release-4: neither level could pass it.
-
-Since release-4, the bank's repair after global routing works 20% inside
-the electrical limits and removes no buffers (commit 7a448ea). Built from
-release-4's tree with it (bank-route-16, checked in part as
-bank-signoff-21, not yet in a release), the bank leaves one router marker
-and no short, so LVS passes, 5 pins over the slew limit (worst 329 ps), and
-hold met at SS and 6.1 ps short at FF. See [the thirteenth pass's
-record](runs/release4_pass.rst).
+The last release run, release-5, built the bank at commit 2d24db7 and the
+top at commit 4fb0cec (the flow inputs of both are unchanged at commit
+0dff558), and ran the bank's sign-off in a clean checkout of 0fdb37c and
+the top's, the own checks and the hand-off in the same checkout at
+0dff558, with that build folder. It was not one `make signoff` from an empty folder
+(release-4 was), and `signoff run --release` was not run, because neither
+level can pass it. Both sign-off runs end SIGNOFF OPEN: every miss is a
+listed item. The bank (bank-signoff-22) meets setup, its clock limits and
+LVS, and misses hold at FF by 6.1 ps, the slew limit on 5 pins (worst
+329 ps) and routing by one M2 spacing marker. The top (top-signoff-18)
+meets setup at SS (+0.3 ps) for the first time, routes, checks and
+extracts clean, meets its clock, slew and IR limits, and misses hold at FF
+by 7.5 ps from the bank stations into the banks' key pins; it is open on
+levels because the bank is open. Flat, setup is met, and the FF hold on the
+same paths (-22.1 ps), the insertion delay (622.2 ps against 595 ps), the
+skew (179.4 ps), four banks' output budgets and one bank's input budget
+miss. See [the fourteenth pass's record](runs/release5_pass.rst).
 
 Closed at both levels: function, coverage, mutants, equivalence, gate-level
-simulation and static drop; the bank's port register skew and clock pin
-slew; at the top, routing, DRC, LVS, hold in both modes, clock pin slew,
-port register skew and the slew limit; flat, the insertion delay and the
-sensor pins.
+simulation, static drop, setup, and the clock limits; at the top, routing,
+DRC, LVS and the slew limit; at the bank, LVS; flat, setup and the sensor
+pins.
 
 The RTL was frozen at commit c3dd035. The four changes since have their
 reasons from failing cases in their commit messages: the bank stations
@@ -55,80 +50,71 @@ release).
 
 ## Targets and results
 
-The figures come from release-4 (commit d050d02, both levels built from a
-clean checkout): bank-signoff-19 and top-signoff-17 and the own checks
-flat-14, targets-14, scan-14 and xcheck-16 inside it (record
-[runs/release4_pass.rst](runs/release4_pass.rst)). All runs are listed in
-[runs/index.rst](runs/index.rst). Line and branch coverage are from the
-same run's sign-off. The hand-off views (handoff-12) and the four-state run
-of the final netlists (xcheck-17) were run on the same build.
+The figures come from release-5: bank-signoff-22 and top-signoff-18 and the
+own checks flat-15, targets-15, scan-15 and xcheck-18 run on the same build
+(record [runs/release5_pass.rst](runs/release5_pass.rst)). All runs are
+listed in [runs/index.rst](runs/index.rst). Line and branch coverage are
+from the same runs' sign-off. The hand-off views (handoff-13) and the
+four-state run of the final netlists (xcheck-19) were run on the same
+build.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-19, top-signoff-17 (bench `+test=workload`) |
-| Key to result latency | at most 12 cycles | 12 (11 before the bank stations) | bank-signoff-19, top-signoff-17 |
-| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-19, top-signoff-17 |
-| Line and branch coverage | 90% | 100% at both levels | bank-signoff-19, top-signoff-17 |
-| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-19, top-signoff-17 |
-| Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,162 um2 | bank-signoff-19 |
-| Bank setup and hold, extracted | no violation | setup +0.4 ps at SS, met; hold -6.3 ps at SS (a scan hop, 4 endpoints), +5.1 ps at TT, -14.7 ps at FF (`key_q` to a table SRAM's address pins, 14 endpoints) | bank-signoff-19 |
-| Bank routing, DRC and LVS | clean | 6 router markers with 2 shorts after the cap of 30 iterations; deck clean; LVS finds the 2 shorts | bank-signoff-19 |
-| Bank static IR drop at SS | 0.8% | 0.46% on VDD, 0.45% on VSS | bank-signoff-19 |
-| Bank clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers within 39.2 ps of the mean, met; clock pin slew 33.5 ps, met; 27 pins over the slew limit at SS, worst 469 ps | bank-signoff-19 |
-| Top setup and hold, extracted, bank views | no violation | setup -22.5 ps at SS (a range checker's register to `axi_rdata[31]`, 1 endpoint); func hold +35.4 ps at SS, +19.5 ps at TT, +7.6 ps at FF; shift hold +24.7 ps, +10.4 ps, +2.8 ps: met | top-signoff-17 |
-| Top routing, DRC and LVS | clean | router: no violation after 12 iterations; routing check, deck and LVS clean | top-signoff-17 |
-| Top static IR drop at SS, bump map | 1.2% | 0.86% on VDD, 0.77% on VSS, 0.15% and 0.22% on the sensor's rails | top-signoff-17 |
-| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,834 um2 | top-signoff-17 |
-| Top clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers within 32.2 ps of the mean at SS, met; clock pin slew 44.4 ps at TT, met; no pin over the slew limit (worst 316 ps at SS) | top-signoff-17 |
-| Flat timing, both levels, extracted | no violation | func setup -22.5 ps at SS (the top's AXI read path); hold -2.3 ps at SS, +5.9 ps at TT, -14.7 ps at FF, all inside the banks; shift setup met, hold -2.3 ps at SS and -14.7 ps at FF inside the banks | flat-14 |
-| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 582.9 ps (a table SRAM of `u_bank_nw`), met; skew 163.2 ps | flat-14 |
-| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 454.4 to 509.0 ps, met; outputs 559.0 ps at `u_bank_nw`, met, 588.0 to 596.1 ps at the other three | flat-14 |
-| Sensor pins, setup and hold | no violation | met at SS, TT and FF | flat-14 |
-| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed; SLVT 5.6% of the cells | targets-14 |
-| Scan chains | 4 per bank, 4 in the spine | the bank's 4 and all 20 of the top shifted through the final netlists | scan-14 |
-| Four-state reset simulation | no control output unknown | none in the RTL run (xcheck-16) nor in the final netlists' run of both levels (xcheck-17; `xcheck-gates` is not part of `make signoff`) | xcheck-16, xcheck-17 |
-| Hand-off views | every view built and read back | all 19 views of both levels and the sensor | handoff-12 |
+| Keys per cycle, no row write pending | 1 | 1.00 | bank-signoff-22, top-signoff-18 (bench `+test=workload`) |
+| Key to result latency | at most 12 cycles | 12 (11 before the bank stations) | bank-signoff-22, top-signoff-18 |
+| Mutants caught, all and control | 85%, 70% | bank 100%, 80%; top 100%, 100% | bank-signoff-22, top-signoff-18 |
+| Line and branch coverage | 90% | 100% at both levels | bank-signoff-22, top-signoff-18 |
+| Equivalence and gate-level simulation | pass | pass at both levels, on the synthesized and the final netlists | bank-signoff-22, top-signoff-18 |
+| Rules at or above `RULES` never match | miss | every bank's key of rules 192 to 255 misses in a top of 192 rules | rules-192 (in scan-15's own checks run) |
+| Bank outline and routed cell area | 2:1, at most 65,000 um2 | 356.4 x 178.2 um, 63,510 um2; cells 2,182 um2 | bank-signoff-22 |
+| Bank setup and hold, extracted | no violation | setup +0.1 ps at SS, met; hold +0.9 ps at SS, +7.0 ps at TT, -6.1 ps at FF (`wr_data_q[6]` to the scan input of `enable_q[53]`, 18 endpoints) | bank-signoff-22 |
+| Bank routing, DRC and LVS | clean | 1 router marker (an M2 spacing at an SRAM's edge) after the cap of 30 iterations; deck and LVS clean | bank-signoff-22 |
+| Bank static IR drop at SS | 0.8% | 0.46% | bank-signoff-22 |
+| Bank clock and slew | port registers within 42 ps; clock pin slew 60 ps at TT; 320 ps slew | port registers within 35.3 ps of the mean, met; clock pin slew 32.4 ps, met; 5 pins over the slew limit at SS, worst 329 ps, 1 at TT and FF | bank-signoff-22 |
+| Top setup and hold, extracted, bank views | no violation | setup +0.3 ps at SS, met; func hold +36.7 ps at SS, +21.2 ps at TT, shift hold +12.5 ps and +8.4 ps, met; -7.5 ps at FF in both modes (bank stations to the banks' `in_key` pins, 94 endpoints) | top-signoff-18 |
+| Top routing, DRC and LVS | clean | router: no violation after 14 iterations; routing check, deck and LVS clean | top-signoff-18 |
+| Top static IR drop at SS, bump map | 1.2% | 0.88% on VDD, 0.83% on VSS, 0.15% and 0.22% on the sensor's rails | top-signoff-18 |
+| Top die and routed cell area | at most 300,000 um2 | 788.94 x 370.44 um, 292,255 um2; spine cells 2,807 um2 | top-signoff-18 |
+| Top clock and slew | port registers within 42 ps (84 ps on `clk_axi`); clock pin slew 60 ps at TT; 320 ps slew | port registers within 13.8 ps of the mean on `clk_core` and 39.5 ps on `clk_axi` at SS, met; clock pin slew 34.8 ps at TT, met; no pin over the slew limit | top-signoff-18 |
+| Flat timing, both levels, extracted | no violation | func setup +0.3 ps at SS, met; hold +5.1 ps at SS, +7.2 ps at TT, -22.1 ps at FF (`u_station_nw` into `u_bank_nw`'s `key_q`); shift setup met, hold -22.1 ps at FF on the same paths | flat-15 |
+| Insertion delay, skew, flat at SS | 595 ps, 100 ps | 622.2 ps (a table SRAM of `u_bank_nw`); skew 179.4 ps | flat-15 |
+| Bank port budgets, four placements | 520 ps in, 560 ps out | inputs 468.6 to 475.7 ps at three banks, met, 529.2 ps at `u_bank_ne`; outputs 593.7 to 606.3 ps | flat-15 |
+| Sensor pins, setup and hold | no violation | met at SS, TT and FF | flat-15 |
+| SLVT share, channels, M6 over the columns, sensor halo | as in the plan | all passed; SLVT 6.3% of the cells | targets-15 |
+| Scan chains | 4 per bank, 4 in the spine | the bank's 4 and all 20 of the top shifted through the final netlists | scan-15 |
+| Four-state reset simulation | no control output unknown | none in the RTL run (xcheck-18) nor in the final netlists' run of both levels (xcheck-19; `xcheck-gates` is not part of `make signoff`) | xcheck-18, xcheck-19 |
+| Hand-off views | every view built and read back | 20 views built and read back: GDS, LEF abstract, netlist, SPEF and SDC of both levels, the bank's Liberty at SS, TT and FF, and the sensor's views; no timing model of the top (the model writer gives the AXI ports no arcs) | handoff-13 |
 
 ## What is open
 
 Every miss of the sign-off command stands in `signoff/pending` with its
-figure and what was tried, and the project's own checks have keys without
-a colon there.
+figure and what was tried, under a key that names the failing item, and
+the project's own checks have keys without a colon there.
 
-- Top timing. release-4: setup -22.5 ps at SS on one path from a range
-  checker's register at the spine's south end into the AXI read data
-  register at its north end, in one core cycle (-13.6 ps in release-3,
-  -0.85 ps on top-route-13: the miss moves from build to build). The
-  repair after global routing met it on its own wires (+0.3 ps); routing
-  took it to -67.1 ps before the ECO.
-- Bank timing. release-4's bank (bank-signoff-19) meets setup and misses
-  hold by 6.3 ps at SS (a scan hop) and 14.7 ps at FF (`key_q` into a
-  table SRAM's address pins, 14 endpoints). With commit 7a448ea
-  (bank-signoff-21, not a whole run) hold is met at SS and 6.1 ps short at
-  FF.
-- Bank routing. 6 markers with 2 shorts after the router's cap of 30
-  iterations in release-4's bank, at two spots (the east logic beside the
-  last column and the third channel), so LVS fails. With commit 7a448ea
-  one marker (an M2 spacing at an SRAM's edge) and no short are left.
-- Bank slew. 27 pins over the slew limit in release-4's bank (worst
-  469 ps): the setup repair after global routing removed the repeaters of
-  a write data net to the far column, after the electrical repair had run.
-  With commit 7a448ea, 5 pins (worst 329 ps). An insertion ECO stage for
-  the last slew and hold misses was written, but its detailed route ran
-  out of memory beside the other builds and it is not in the flow.
-- Flat timing and the clock tree across both levels. Skew 163.2 ps against
-  100 ps (the banks' trees clock their SRAMs about 340 ps after their pins,
-  and the AXI port registers stand before the core mean); the spine stands
-  19 to 22 ps before the banks' registers, and three banks miss their
-  output budget by 28 to 36 ps. Every flat hold miss is a bank's own.
+- Hold at FF, both levels. The top misses by 7.5 ps from the bank stations'
+  key registers into the banks' `in_key` pins (94 endpoints); the repair
+  after global routing met it on its own wires (+17.0 ps) and routing took
+  it to -10.0 ps before the ECO. Flat, the same paths into `u_bank_nw` miss
+  by 22.1 ps. The bank misses by 6.1 ps on 18 scan-input endpoints.
+- Clock tree across both levels. `u_bank_nw`'s clock pin comes 27 to 41 ps
+  after the other banks', so the insertion delay (622.2 ps) misses again
+  (582.9 ps in release-4) and the skew is 179.4 ps against 100 ps. The
+  spine stands 17 to 51 ps before the banks' registers, and four banks
+  miss their output budget by 34 to 46 ps, one its input budget by 9 ps.
+- Bank routing and slew. One M2 spacing marker after the router's cap of
+  30 iterations (LVS clean), and 5 pins over the slew limit (worst
+  329 ps).
 - Bank views. A timing view gives each output one clock-to-output arc, the
-  latest register's, so the top read hold from the banks' outputs 33 ps
-  better than flat timing on the same path; the flat check is the guard.
+  latest register's, so the top reads hold from the banks' outputs better
+  than flat timing on the same path; the flat check is the guard.
 - Levels. The bank that the top was built with does not pass its own
   sign-off.
-- Release. `signoff run --release` failed at both levels on release-2
-  (release-bank-2, release-top-2) and was not run on release-3 or
-  release-4: the release bars allow nothing open.
+- Release. release-5 was assembled from the builds named above rather than
+  run as one `make signoff` from an empty folder, and `signoff run
+  --release` was not run: the release bars allow nothing open. The `lock`
+  check reads N/A in a checkout outside the project's workspace, which has
+  no lock folder beside it; `signoff lock` in the workspace passes.
+- The top's timing model is not delivered (see the integration notes).
 
 ## Building and testing
 
