@@ -1892,6 +1892,83 @@ diagnosis and the fix.
      - \-
      - \-
      - :doc:`release4_pass`
+   * - top-synth-acc1efb
+     - ``ember_pcl``
+     - acc1efb
+     - ``make top-final NUM_CORES=8``, the banks given ``RULES``; stopped in the shift-mode hold stage when CI showed that the bank's sign-off function checks refuse the parameter override
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release5_pass`
+   * - bank-route-17
+     - ``pcl_bank``
+     - 2d24db7
+     - ``make bank-views NUM_CORES=8`` from synthesis, release-5's bank; equal to bank-route-16 line for line (router counts, 1 marker after 30 iterations); setup before the ECO -58.8 ps, after +0.1 ps (1,221 swaps)
+     - +0.1
+     - 0.0
+     - -6.1 FF
+     - 0
+     - 1 marker
+     - 2,182
+     - :doc:`release5_pass`
+   * - bank-signoff-22
+     - ``pcl_bank``
+     - 0fdb37c
+     - ``signoff run`` whole in the release-5 checkout, recorded (after a partial run of the layout and timing checks, bank_probe): SIGNOFF OPEN (routing, slack, electrical); LVS clean; port register skew 35.3 ps; 5 pins over the slew limit, worst 329 ps
+     - +0.1
+     - 0.0
+     - -6.1 FF
+     - 0
+     - 1 marker
+     - 2,182
+     - :doc:`release5_pass`
+   * - top-route-18
+     - ``ember_pcl``
+     - 4fb0cec
+     - ``make top-final NUM_CORES=8`` from synthesis, release-5's top: repair after global routing setup +1.5 ps, FF hold +17.0 ps; router 0 after 14 iterations; ECO setup -59.3 to +0.3 ps (410 swaps), FF hold -10.0 to -7.5 ps
+     - +0.3
+     - 0.0
+     - -7.5 FF
+     - 0
+     - clean
+     - 2,807
+     - :doc:`release5_pass`
+   * - top-signoff-18
+     - ``ember_pcl``
+     - 0dff558
+     - ``signoff run`` whole in the release-5 checkout, recorded (after a partial run of the timing checks, top_probe): SIGNOFF OPEN (slack, levels); setup met; hold -7.5 ps at FF in both modes (stations to the banks' ``in_key``); port register skew 13.8 ps on ``clk_core``, 39.5 ps on ``clk_axi``; IR 0.88%, 0.83%
+     - +0.3
+     - 0.0
+     - -7.5 FF
+     - 0
+     - clean
+     - 2,807
+     - :doc:`release5_pass`
+   * - flat-15
+     - both
+     - 0dff558
+     - flat timing on release-5: FAIL; setup +0.3 ps; hold +5.1 ps SS, -22.1 ps FF (stations into ``u_bank_nw``); insertion 622.2 ps; skew 179.4 ps; outputs missed at all four banks (593.7 to 606.3 ps), input missed at ``u_bank_ne`` (529.2 ps); ``u_bank_nw``'s pin 27 to 41 ps after the others'
+     - +0.3
+     - 0.0
+     - -22.1 FF
+     - \-
+     - \-
+     - \-
+     - :doc:`release5_pass`
+   * - scan-15, xcheck-18, xcheck-19, targets-15, handoff-13
+     - both
+     - 0dff558
+     - on release-5: scan shift through every chain of both levels, the four-state runs of the RTL and of the final netlists, the top at 192 rules, the layout targets (SLVT 6.3%), the hand-off (20 views with the top's abstract): all PASS, and their bad inputs caught
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - :doc:`release5_pass`
 
 The power grid trials on the routed bank are in :doc:`bank_power_grid`, and
 the post-route ECO stage's trials in :doc:`route_eco`.
