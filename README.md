@@ -21,13 +21,13 @@ The last release run, release-5, built the bank at commit 2d24db7 and the
 top at commit 4fb0cec (the flow inputs of both are unchanged at commit
 0dff558), and ran the bank's sign-off in a clean checkout of 0fdb37c and
 the top's, the own checks and the hand-off in the same checkout at
-0dff558, with that build folder. It was not one `make signoff` from an empty folder
-(release-4 was), and `signoff run --release` was not run, because neither
+0dff558, with that build folder. It was not one `make signoff` from an
+empty folder (release-4 was), and `signoff run --release` was not run, because neither
 level can pass it. Both sign-off runs end SIGNOFF OPEN: every miss is a
 listed item. The bank (bank-signoff-22) meets setup, its clock limits and
 LVS, and misses hold at FF by 6.1 ps, the slew limit on 5 pins (worst
 329 ps) and routing by one M2 spacing marker. The top (top-signoff-18)
-meets setup at SS (+0.3 ps) for the first time, routes, checks and
+meets setup at SS (+0.3 ps) for the first time in a release, routes, checks and
 extracts clean, meets its clock, slew and IR limits, and misses hold at FF
 by 7.5 ps from the bank stations into the banks' key pins; it is open on
 levels because the bank is open. Flat, setup is met, and the FF hold on the
